@@ -75,6 +75,9 @@ $(eval $(call tile_stage,15_eco,eco,14_route,$(LONG_THREADS)))
 $(eval $(call tile_stage,16_fill,fill,15_eco,$(LONG_THREADS)))
 $(eval $(call tile_stage,final,final,16_fill,$(LONG_THREADS)))
 
+# Stages that extract the routed wires
+$(addprefix $(TILE)/stamps/,14_route.sha 15_eco.sha final.sha): flow/common/extraction.tcl
+
 place-eq_tile: $(TILE)/10_placed.odb
 route-eq_tile: $(TILE)/14_route.odb
 final-eq_tile: $(TILE)/final.odb $(TILE)/final.gds

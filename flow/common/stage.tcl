@@ -18,6 +18,7 @@ proc open_stage {name {corners SS}} {
             read_liberty $lib
         }
     }
+    set ::stage_corners $corners
     set_dont_use $::dont_use
     puts "stage: reading $build_dir/$name.odb"
     read_db $build_dir/$name.odb
@@ -26,14 +27,6 @@ proc open_stage {name {corners SS}} {
         set_propagated_clock [all_clocks]
     }
     set_wire_estimates
-}
-
-# Extract the routed wires into a SPEF file and time with it
-proc extract_wires {spef} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    puts "stage: timing on the wires of $spef"
 }
 
 # Options of a step that only the installed tools take, from the hook
@@ -45,19 +38,18 @@ proc step_options {step} {
 }
 
 # Report the worst setup and hold slack at each corner, then the TNS
+# The worst slack is taken over all path groups and endpoints, since a path
+# search returns its paths by group and not by slack.
 proc report_corner_slacks {label corners} {
     foreach corner $corners {
         foreach {kind check} {max setup min hold} {
             set scene {}
             if {[llength $corners] > 1} {
-                set scene [list -scenes $corner]
+                set scene [list -corner $corner]
             }
-            set paths [find_timing_paths -path_delay $kind {*}$scene]
-            set slack none
-            if {[llength $paths]} {
-                set slack [format %.1f [get_property [lindex $paths 0] slack]]
-            }
-            puts [format "timing: %s: %s %s WNS %s" $label $corner $check $slack]
+            set slack [worst_slack -$kind {*}$scene]
+            set text [expr {abs($slack) > 1e29 ? "none" : [format %.1f $slack]}]
+            puts [format "timing: %s: %s %s WNS %s" $label $corner $check $text]
         }
     }
     report_tns

@@ -1,6 +1,7 @@
 # Timing ECO on the routed tile
 
 source flow/eq_tile/settings.tcl
+source flow/common/extraction.tcl
 set ::clock_tree_built 1
 open_stage 14_route $timing_corners
 

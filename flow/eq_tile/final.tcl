@@ -1,6 +1,7 @@
 # Final tile
 
 source flow/eq_tile/settings.tcl
+source flow/common/extraction.tcl
 set ::clock_tree_built 1
 open_stage 16_fill $timing_corners
 

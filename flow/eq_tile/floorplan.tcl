@@ -34,10 +34,12 @@ set area [expr {$synth_area + $scan_growth}]
 puts [format "floorplan: %.1f um2 of cells and %.1f um2 of scan growth on %d flops" $synth_area $scan_growth $flops]
 
 # Size the core
+# The width is rounded down to whole sites, so that the core never holds
+# more than the area that the utilization gives.
 set site_width 0.054
 set core_area [expr {$area / $utilization}]
 set core_height [expr {max(1, round(sqrt($core_area * $aspect_ratio) / $height_step)) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {floor($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \

@@ -1,6 +1,7 @@
 # Detailed routing
 
 source flow/eq_tile/settings.tcl
+source flow/common/extraction.tcl
 set ::clock_tree_built 1
 open_stage 13_global_route $timing_corners
 

@@ -62,33 +62,76 @@ foreach obstruction [$block getObstructions] {
     lappend bands [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Write the abstract with the slow corner, then open the bands in its M6
-# obstructions, since the block routes there
+# Write the abstract with the slow corner, then correct its obstructions
+# The writer repeats the tile's own wire on each pin as an obstruction of the
+# pin's layer, whose end then breaks the end-of-line rule against the pin,
+# so such copies are dropped. It writes no cut layers, so V4 and V5, which
+# the tile uses up to its edges and beside its pins, are declared over the
+# whole tile, and the block's router keeps its own vias at spacing from them.
+# The M6 bands are opened, since the block routes there.
 write_abstract_lef $views/eq_tile_raw.lef
 set raw [open $views/eq_tile_raw.lef]
+set lines [split [string trimright [read $raw] \n] \n]
+close $raw
+
+# Collect the pin shapes by layer
+set pin_shapes [dict create]
+set in_pin 0
+set layer ""
+foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+        set in_pin 1
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+        set in_pin 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_pin && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        dict set pin_shapes [format "%s %.4f %.4f %.4f %.4f" $layer $x1 $y1 $x2 $y2] 1
+    }
+}
+if {[dict size $pin_shapes] == 0} {
+    error "views: the abstract has no pin shapes"
+}
+
+# Write the corrected obstructions
+set die [$block getDieArea]
+set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set cut_layers {V4 V5}
 set lef [open $views/eq_tile.lef w]
 set in_obstructions 0
-set layer ""
 set opened 0
-foreach line [split [string trimright [read $raw] \n] \n] {
+set dropped 0
+foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set in_obstructions 1
+        puts $lef $line
+        foreach cut $cut_layers {
+            puts $lef "      LAYER $cut ;"
+            puts $lef "        $die_rect"
+        }
+        continue
     } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
         set in_obstructions 0
     } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    } elseif {$in_obstructions && $layer eq "M6" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-        set pieces [outside_bands $y1 $y2 $bands]
-        if {$pieces ne [list [list $y1 $y2]]} {
-            incr opened
+    } elseif {$in_obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+        if {[dict exists $pin_shapes [format "%s %.4f %.4f %.4f %.4f" $layer $x1 $y1 $x2 $y2]]} {
+            incr dropped
+            continue
         }
-        foreach piece $pieces {
-            puts $lef [format "%sRECT  %s %.3f %s %.3f ;" $indent $x1 [lindex $piece 0] $x2 [lindex $piece 1]]
+        if {$layer eq "M6"} {
+            set pieces [outside_bands $y1 $y2 $bands]
+            if {$pieces ne [list [list $y1 $y2]]} {
+                incr opened
+            }
+            foreach piece $pieces {
+                puts $lef [format "%sRECT  %s %.3f %s %.3f ;" $indent $x1 [lindex $piece 0] $x2 [lindex $piece 1]]
+            }
+            continue
         }
-        continue
     }
     puts $lef $line
 }
-close $raw
 close $lef
 file delete $views/eq_tile_raw.lef
-puts "views: wrote $views/eq_tile.lef, with [llength $bands] M6 bands opened in $opened obstructions"
+puts "views: wrote $views/eq_tile.lef, with [llength $bands] M6 bands opened in $opened obstructions,\
+    $dropped obstructions on pins dropped of [dict size $pin_shapes] pin shapes, and $cut_layers over the tile"

@@ -151,7 +151,7 @@ dict for {key count} $counts {
 # The tree builder moves the design's own clock buffers to where its
 # balancing wants them, which would pull the trunk into the middle of the
 # block.
-detailed_placement
+legalize
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(root$|trunk_|branch_|spine_|tap_)} [$inst getName]]} {
         $inst setPlacementStatus FIRM
@@ -170,7 +170,7 @@ clock_tree_synthesis \
     {*}[step_options clock_tree]
 
 # Legalize the new buffers
-detailed_placement
+legalize
 check_placement -verbose
 
 # Report the trees

@@ -1,6 +1,7 @@
 # Block top timing ECO on the routed database
 
 source flow/eq_top/settings.tcl
+source flow/common/extraction.tcl
 set ::clock_tree_built 1
 open_top_stage 13_route $timing_corners
 limit_routing_layers
@@ -73,7 +74,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 puts "eco: $changed new or resized cells to legalize"
-detailed_placement
+legalize
 check_placement -verbose
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -1,6 +1,7 @@
 # Final block top
 
 source flow/eq_top/settings.tcl
+source flow/common/extraction.tcl
 set ::clock_tree_built 1
 open_top_stage 15_fill $timing_corners
 

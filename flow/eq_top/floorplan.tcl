@@ -148,21 +148,6 @@ dict for {index inst} $tiles {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Keep the top's vias off the tiles
-# The tile's abstract has no cut layers, so a V4 that the router drops onto
-# a tile pin can land beside the tile's own via under it. The top reaches the
-# pins on M5 from outside, and its V4 and V5 stay clear of the tile's edges.
-set tech [$db getTech]
-dict for {index inst} $tiles {
-    set box [$inst getBBox]
-    set keepout [expr {round($pin_via_keepout * $dbu)}]
-    foreach layer $tile_via_keepout_layers {
-        odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-            [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
-    }
-}
-
 # Leave the channels to repeaters and clock buffers
 # Soft blockages keep the placer's logic out of the channels, while buffering
 # and legalization may still use their rows.

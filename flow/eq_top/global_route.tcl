@@ -23,7 +23,7 @@ unset_dont_use $hold_buffers
 hold_scan_chains 0
 repair_timing -hold -hold_margin $route_hold_margin
 hold_scan_chains 1
-detailed_placement
+legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

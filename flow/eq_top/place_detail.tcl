@@ -5,53 +5,8 @@ read_liberty [tile_lib SS]
 open_stage 8_repair
 limit_routing_layers
 
-# Move logic out of the channels, which keep only repeaters
-# Global placement lets a gate between a north-row tile and its link settle
-# over the south row, and legalization then drops it into a channel. Such a
-# gate goes to the strip nearer to it, above or below the tile array.
-proc clear_channels {} {
-    set block [ord::get_db_block]
-    set channels {}
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} {
-            lappend channels [$blockage getBBox]
-        }
-    }
-    set south 1e12
-    set north -1e12
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set south [expr {min($south, [$box yMin])}]
-        set north [expr {max($north, [$box yMax])}]
-    }
-    set halo [expr {round($::tile_halo * [$block getDbUnitsPerMicron])}]
-    set moved 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isFixed]} continue
-        if {[regexp {^(BUF|INV|HB[0-9]|CKINV|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-        set box [$inst getBBox]
-        foreach channel $channels {
-            if {[$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax]
-                || [$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax]} continue
-            if {[$box yMin] - $south < $north - [$box yMax]} {
-                set y [expr {$south - $halo - [$master getHeight]}]
-            } else {
-                set y [expr {$north + $halo}]
-            }
-            $inst setLocation [$box xMin] $y
-            incr moved
-            break
-        }
-    }
-    puts "place_detail: $moved gates moved out of the channels"
-}
-
 # Legalize
-detailed_placement
-clear_channels
-detailed_placement
+legalize
 
 # Build the repeater chains of the tile scan ports
 # Each chain follows its port's lane, along the south strip or the channel
@@ -195,7 +150,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 global_connect
-detailed_placement
+legalize
 foreach name $repeaters {
     set_dont_touch [get_cells $name]
 }
@@ -213,8 +168,7 @@ puts "place_detail: [llength $repeaters] repeaters on the tile scan ports"
 foreach round {1 2} {
     estimate_parasitics -placement
     repair_timing -setup
-    clear_channels
-    detailed_placement
+    legalize
     set_wire_estimates
 }
 check_placement -verbose

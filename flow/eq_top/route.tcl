@@ -1,6 +1,7 @@
 # Block top detailed routing
 
 source flow/eq_top/settings.tcl
+source flow/common/extraction.tcl
 set ::clock_tree_built 1
 open_top_stage 12_global_route $timing_corners
 

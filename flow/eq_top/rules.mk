@@ -10,24 +10,19 @@ TOP_SDC := $(wildcard constraints/eq_top_*.sdc)
 # Tile views that the top is built on
 # They are copied from the routed tile's views, or from the folder that make
 # is given, as in make final-eq_top TILE_SOURCE_VIEWS=FOLDER, so that a
-# rebuild of the tile cannot change them under a stage or a sign-off run. The
-# abstract loses the obstructions that repeat its pins.
+# rebuild of the tile cannot change them under a stage or a sign-off run.
 TILE_SOURCE_VIEWS ?= $(TILE)/views
 TILE_VIEWS := $(TOP)/tile_views
 export EQ_TILE_VIEWS := $(TILE_VIEWS)
-TILE_VIEW_FILES := eq_tile_ss.lib eq_tile_tt.lib eq_tile_ff.lib eq_tile.gds eq_tile.v eq_tile.spef
-
-$(TILE_VIEWS)/eq_tile.lef: $(TILE_SOURCE_VIEWS)/eq_tile.lef flow/eq_top/tile_abstract.py
-	@mkdir -p $(@D)
-	python3 flow/eq_top/tile_abstract.py --lef $< --out $@
+TILE_VIEW_FILES := eq_tile.lef eq_tile_ss.lib eq_tile_tt.lib eq_tile_ff.lib eq_tile.gds eq_tile.v eq_tile.spef
 
 $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES)): $(TILE_VIEWS)/%: $(TILE_SOURCE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-tile-views-eq_top: $(TILE_VIEWS)/eq_tile.lef $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
+tile-views-eq_top: $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
 
-TOP_COMMON := $(wildcard flow/common/*.tcl) flow/eq_top/settings.tcl tools/pnr_hook.tcl tools/tools.mk \
+TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_top/settings.tcl tools/pnr_hook.tcl tools/tools.mk \
 	$(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_ss.lib
 
 .PHONY: tile-views-eq_top synth-eq_top top-synth place-eq_top route-eq_top final-eq_top views-eq_top top-place-ci early-eq_top \
@@ -77,6 +72,9 @@ $(eval $(call top_stage,13_route,route,12_global_route,$(LONG_THREADS)))
 $(eval $(call top_stage,14_eco,eco,13_route,$(LONG_THREADS)))
 $(eval $(call top_stage,15_fill,fill,14_eco,$(LONG_THREADS)))
 $(eval $(call top_stage,final,final,15_fill,$(LONG_THREADS)))
+
+# Stages that extract the routed wires
+$(addprefix $(TOP)/stamps/,13_route.sha 14_eco.sha final.sha): flow/common/extraction.tcl
 
 place-eq_top: $(TOP)/9_placed.odb
 route-eq_top: $(TOP)/13_route.odb

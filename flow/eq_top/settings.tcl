@@ -57,14 +57,72 @@ proc report_slacks {label corners} {
         foreach {kind check} {max setup min hold} {
             set paths [find_timing_paths -path_delay $kind -scenes $corner -sort_by_slack -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max 0]
-            set worst [find_timing_paths -path_delay $kind -scenes $corner -sort_by_slack]
-            set slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+            set scene {}
+            if {[llength $corners] > 1} {
+                set scene [list -corner $corner]
+            }
+            set worst [worst_slack -$kind {*}$scene]
+            set slack [expr {abs($worst) > 1e29 ? "none" : [format %.1f $worst]}]
             set total 0.0
             foreach path $paths {
                 set total [expr {$total + [get_property $path slack]}]
             }
             puts [format "timing: %s: %s %s WNS %s TNS %.1f failing %d" $label $corner $check $slack $total [llength $paths]]
         }
+    }
+}
+
+# Move logic out of the channels, which keep only repeaters
+# Global placement lets a gate between a north-row tile and its link settle
+# over the south row, and legalization then drops it into a channel. Such a
+# gate goes to the strip nearer to it, above or below the tile array.
+proc clear_channels {} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            lappend channels [$blockage getBBox]
+        }
+    }
+    set south 1e12
+    set north -1e12
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set south [expr {min($south, [$box yMin])}]
+        set north [expr {max($north, [$box yMax])}]
+    }
+    set halo [expr {round($::tile_halo * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed]} continue
+        if {[regexp {^(BUF|INV|HB[0-9]|CKINV|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set box [$inst getBBox]
+        foreach channel $channels {
+            if {[$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax]
+                || [$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax]} continue
+            if {[$box yMin] - $south < $north - [$box yMax]} {
+                set y [expr {$south - $halo - [$master getHeight]}]
+            } else {
+                set y [expr {$north + $halo}]
+            }
+            $inst setLocation [$box xMin] $y
+            incr moved
+            break
+        }
+    }
+    puts "legalize: $moved gates moved out of the channels"
+    return $moved
+}
+
+# Legalize, then move logic out of the channels and legalize again
+# Every stage that can place or resize logic ends with this, the ECO included,
+# so that only repeaters and clock buffers stay in the channels.
+proc legalize {} {
+    detailed_placement
+    if {[clear_channels] > 0} {
+        detailed_placement
     }
 }
 
@@ -109,8 +167,6 @@ set west_column_least 21.6
 set x_grid 0.432
 set y_grid 2.16
 set tap_distance 25
-set pin_via_keepout 0.1
-set tile_via_keepout_layers {V4 V5}
 set region_utilization 0.6
 set west_region_least 5.4
 

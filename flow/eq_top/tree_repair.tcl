@@ -20,7 +20,7 @@ unset_dont_use $hold_buffers
 hold_scan_chains 0
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_chains 1
-detailed_placement
+legalize
 check_placement -verbose
 
 # Report the repaired block
