@@ -42,11 +42,15 @@ module cfg_crossing (
   logic                     acknowledge_seen;
   logic                     compute_reset_n_seen;
   logic                     fabric_reset_n;
+  logic                     fabric_reset_n_late;
 
   // Hold the payload steady while the request is pending
+  // In a fabric reset the payload is loaded only from the third reset edge
+  // on, because the compute side can still take a request raised before the
+  // reset until it sees fabric_reset_n fall, up to three clk cycles later.
   clock_gate u_payload_gate (
     .clk(hclk),
-    .enable(request_start | ~hresetn),
+    .enable(request_start | ~(hresetn | fabric_reset_n_late)),
     .scan_en(scan_en),
     .gated_clk(payload_clk)
   );
@@ -82,6 +86,10 @@ module cfg_crossing (
   // Send hresetn to the compute side from a register, not from the port
   always_ff @(posedge hclk) begin
     fabric_reset_n <= hresetn;
+  end
+
+  always_ff @(posedge hclk) begin
+    fabric_reset_n_late <= fabric_reset_n;
   end
 
   // Run the four-phase request
