@@ -163,15 +163,28 @@ or SEQ. IDLE and BUSY get a zero-wait OKAY. ``hburst``, ``hprot`` and
 ERROR takes two cycles, with ``hreadyout`` low and then high, and ``hresp``
 high in both. A write changes nothing when it ends with ERROR. Read data of an
 ERROR is zero. Only one access is in flight, since ``hreadyout`` stays low
-until it ends. Wait states are typically 4 to 8 ``hclk`` cycles.
+until it ends. At the ``func`` clocks an access to a tile or tile link
+register takes 8 or 9 wait states and one to ``MSE_WINDOW`` 6 or 7,
+depending on the phase of the two clocks. Each of the two synchronizers on
+the way can take one more cycle of its clock, so allow up to 11.
 
-While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low. A transfer
-in the first cycle after ``hresetn`` rises is accepted. It may wait while the
-compute side finishes the handshake that the reset abandoned. The compute
-domain is shown as in reset (``STATUS.compute_reset``) from a few ``hclk``
-cycles after ``rst_n`` falls until a few after it rises. An access to compute
-state that starts within 4 ``hclk`` cycles after ``rst_n`` rises may end with
-ERROR or complete; from the fifth cycle on it completes.
+From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
+``hreadyout`` is high and ``hresp`` low. A transfer in the first cycle after
+``hresetn`` rises is accepted. It may wait while the compute side finishes
+the handshake that the reset abandoned. A write in flight when ``hresetn``
+falls may or may not land, and if it lands it writes its own data. The
+master may change ``hwdata`` and the other inputs with ``hresetn``, because
+the crossing holds the access for two ``hclk`` edges of the reset.
+
+The compute domain is shown as in reset (``STATUS.compute_reset``) from 2 or
+3 ``hclk`` edges after ``rst_n`` falls until 2 or 3 after the reset
+synchronizer releases, which it does at the second ``clk`` edge after
+``rst_n`` rises. ``STATUS.compute_reset`` reads 0 in the first two cycles
+after ``hresetn`` rises, whatever the state of the compute domain. Count the
+cycle that begins at the first ``hclk`` edge after ``rst_n`` rises as the
+first. An access to compute state whose address phase lies in that cycle ends
+with ERROR, in the second to fourth cycle it may end with ERROR or complete,
+and from the fifth cycle on it completes.
 
 Address map
 -----------
@@ -198,7 +211,7 @@ Addresses are byte addresses. Tile ``t`` (0 to 15) has its window at
      - ``STATUS``
      - RO
      - fabric
-     - 
+     - 0
      - ``[0]`` compute_reset, 1 while the compute domain is seen in reset
    * - ``0x0008``
      - ``MSE_WINDOW``
@@ -299,8 +312,9 @@ is unmapped.
 Tile ports
 ----------
 
-Every tile input goes straight into a register, and every tile output comes
-straight from one.
+Every tile input other than ``clk``, ``rst_n`` and ``scan_en`` ends in a
+register of the tile's first stage, and every tile output comes straight from
+a register.
 
 .. list-table::
    :header-rows: 1
@@ -385,31 +399,60 @@ Conflicts
 
    * - Requests that meet
      - Outcome
+   * - A write, then a read of the same register
+     - The read returns the written value, because a write ends with OKAY only
+       after the register has taken it. A tap that adapts may have moved since.
    * - Tap load and an update of the same tap in one cycle
      - The loaded value stands
    * - Tap load while frozen
      - Only the loaded tap changes
    * - Tap readback while adapting
-     - The value at the read cycle; which update it includes is free
-   * - ``STEP`` or ``LEAK`` written while symbols are in flight
-     - The new value applies to updates within 2 cycles; which symbols get
-       which value is free
+     - The value at the read cycle. Which update it includes is free.
+   * - ``LEAK``, ``STEP`` or ``CONTROL.freeze`` written while symbols are in
+       flight
+     - ``LEAK`` and ``freeze`` apply from the first update after the write
+       lands, ``STEP`` from the second. Which symbols get which value is free.
+   * - ``RADIUS0`` to ``RADIUS2`` or ``LEVELS`` written while symbols are in
+       flight
+     - Symbols in the error unit take the old or the new values, which is
+       free. With code 1 one symbol can take ``M0`` from before the write and
+       ``M1`` from after it.
    * - ``CONTROL.enable`` cleared in mid-traffic
-     - Symbols already accepted complete, with their updates; the next input
-       cycle is refused
+     - Symbols already accepted complete, with their updates. The first input
+       cycle after the write lands is refused.
    * - ``CONTROL.enable`` set in mid-frame
-     - The tile waits for the next strobe
-   * - Slot write and a strobe within 2 cycles
-     - The strobe takes the old or the new code
+     - The tile waits for the next strobe. A strobe at the first ``clk`` edge
+       after the write lands starts it.
+   * - Slot write and a strobe
+     - A strobe that reaches the tile 2 or more cycles after the schedule
+       register takes the write gets the new code, and an earlier one the old
+       code
+   * - ``SCHED_LO`` and ``SCHED_HI`` written while frames run
+     - Each word is written alone, so strobes between the two writes see one
+       half new and the other old
    * - Two strobes 1 cycle apart
-     - The pointer steps twice; the second frame keeps the first's code
+     - The pointer steps twice, and the second frame keeps the first's code
+   * - ``POINTER`` or ``CODE`` read while strobes arrive
+     - The value at the read cycle. Which strobe it includes is free.
    * - ``MSE_WINDOW`` write while a window runs
-     - Every window restarts from zero; the last complete sums stay
+     - Every window restarts from zero with the symbols after the write, and
+       ``MSE_SUM`` and ``MSE_COUNT`` keep the last complete window. A window
+       that would complete in the cycle of the restart is dropped.
+   * - ``MSE_SUM`` and ``MSE_COUNT`` read while windows complete
+     - Each read gives the value of its own cycle, so the two reads can
+       belong to different windows. Read ``MSE_COUNT`` before and after
+       ``MSE_SUM``, and again if the two counts differ.
    * - AHB access while the previous one is crossing
-     - Cannot happen; the slave holds ``hreadyout`` low
+     - Cannot happen, because the slave holds ``hreadyout`` low
    * - ``rst_n`` while an access waits
      - The access ends with ERROR, or completes with the data read before the
-       reset if its reply had already crossed; a write never lands after the
-       reset, so every register reads its reset value
+       reset if its reply had already crossed. A write never lands after the
+       reset, so every register reads its reset value.
    * - ``hresetn`` while an access waits
-     - The access is abandoned; a write may or may not have landed
+     - The access is abandoned. A write may or may not land, with the data
+       given under AHB-Lite slave.
+   * - ``rst_n`` and ``hresetn`` together, in either order
+     - Both domains are cleared and an access in flight is abandoned. From
+       the third cycle after ``hresetn`` rises, ``STATUS.compute_reset`` shows
+       the compute domain, and once it reads 0, every register reads its reset
+       value and accesses complete.

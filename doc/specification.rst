@@ -213,9 +213,9 @@ symbol to the one before the next strobe, use that frame's code.
 Strobes must be at least 2 clock cycles apart (the shortest frame is two
 symbols). Strobes closer than that still step the pointer, but the second
 frame takes the previous frame's code. A slot written over AHB is seen by a
-strobe that reaches the tile 2 or more cycles after the write lands in the
-compute domain. For a strobe within those cycles the old or the new code may
-be taken.
+strobe that reaches the tile's input register 2 or more cycles after the
+schedule register takes the write. A strobe that reaches it sooner takes the
+old code.
 
 Mean-square error
 ~~~~~~~~~~~~~~~~~
@@ -254,9 +254,9 @@ the tile's input register. The pipeline is fixed and has no stall.
    * - 6
      - Error stage 2 (ring or decision, difference)
    * - 7
-     - Error stage 3 (error product)
+     - Error stage 3 (error product and shift)
    * - 8
-     - Error stage 4 (shift and saturate), ``e`` registered
+     - Error stage 4 (saturate), ``e`` registered
    * - 9
      - ``e`` registered again beside each tap group; ``err_sq`` registered
    * - 10
@@ -306,12 +306,16 @@ Clocks
 
 The clocks are asynchronous. Every signal that crosses between them goes
 through ``sync_2ff``, or is a payload held steady while a synchronized
-request or acknowledge is pending. Those crossings are bounded by
-``set_max_delay`` of one compute period with ``-ignore_clock_latency``.
+request or acknowledge is pending. The exception is ``hresetn``, during which
+the request payload is clocked again from the bus (see Resets). Those
+crossings are bounded by ``set_max_delay`` of one compute period with
+``-ignore_clock_latency``.
 
 Clock gates are instances of ``clock_gate``, a wrapper of the kit's
 integrated clock gate, with its test enable on ``scan_en``. Each gate's enable
-includes its domain's reset, so that a reset reaches every register. The tile
+includes its domain's reset, so that a reset reaches every register behind it.
+The gate of the crossing's read data is the exception, because that register
+holds data only and must keep it through a compute reset. The tile
 gates each pipeline stage by its valid, each tap accumulator by its own
 (update and not freeze) or load or reset, and each configuration register by
 its write.
@@ -351,7 +355,12 @@ of the fabric domain. Each domain sees the other's reset through ``sync_2ff``.
 The minimum lengths let each side of the crossing see the other's reset and
 drop its request or acknowledge before the reset ends. A crossing in flight
 when either reset starts is abandoned on both sides. A write in flight when
-``hresetn`` starts may or may not take effect. A write in flight when
+``hresetn`` starts may or may not take effect, and if it does it writes its
+own data. The compute side can take a request raised before the reset until
+it sees ``fabric_reset_n`` fall, up to three ``clk`` cycles later, so the
+request payload holds for the first two ``hclk`` edges of the reset and is
+clocked at every edge from the third on, which clears it in a reset of the
+minimum length. A write in flight when
 ``rst_n`` starts never lands after the reset, so every compute-domain
 register reads its reset value once the reset ends. An access that was waiting ends
 with ERROR, unless its reply had already crossed, in which case it completes
@@ -415,12 +424,86 @@ Sizes
 ~~~~~
 
 The tile's outline follows its synthesized area. At ``TAPS`` = 4 synthesis
-gives 28,367 cells in 4,051 um2, and the scan swap raises the cell area to
-4,329 um2. At 58% utilization the core needs 7,464 um2 of rows, which is
-55.350 x 135.000 um (500 rows of 0.270 um and 1,025 sites of 0.054 um),
-2.44 times as tall as wide, inside a die of 57.510 x 137.160 um. The 48
+gives 28,165 cells in 4,047 um2, and the scan swap raises the cell area to
+4,329 um2. At 58% utilization the core needs 7,464 um2 of rows. Its height
+is 135.000 um (500 rows of 0.270 um), and its width is rounded down to
+whole sites of 0.054 um, which gives 55.242 um (1,023 sites) and 58.05%
+utilization. The core is 2.44 times as tall as wide, inside a die of
+57.402 x 137.160 um (7,873 um2), within the tile's outline of 7,881 um2. The 48
 sample pins and the configuration and scan pins fit on the south edge on M5,
 and the 33 symbol pins on the north edge.
+
+The top's own logic was estimated at about 14,000 cells and is planned at
+17,077, the count of its synthesis, with 5,569 registers. The table splits
+the top by unit, from a synthesis of the same design with every module kept
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Cells
+     - Registers
+   * - AHB-Lite slave
+     - ``ahb_slave``
+     - 205
+     - 49
+   * - Register crossing
+     - ``cfg_crossing`` with its four ``sync_2ff``
+     - 322
+     - 138
+   * - Common registers
+     - ``global_config`` and the four ``reply_group``
+     - 878
+     - 240
+   * - Tile links, with their schedules and MSE counters
+     - 16 ``tile_link``, 827 to 845 cells each
+     - 13,399
+     - 3,840
+   * - Sample port
+     - ``sample_port``
+     - 1,545
+     - 771
+   * - Symbol port
+     - ``symbol_port``
+     - 1,624
+     - 529
+   * - Reset synchronizer
+     - ``reset_sync``
+     - 5
+     - 2
+   * - Top level
+     - Port buffers, two inverters and a tie cell in ``eq_top``
+     - 15
+     - 0
+   * - Sum
+     -
+     - 17,993
+     - 5,569
+
+The kept modules come to 916 cells (5.4%) more than the flat netlist, 764
+inverters and 152 other gates. Flat synthesis saves them by optimizing across
+module borders, for example by folding the inverter behind a flip-flop into
+the gates that read it, since the kit's flip-flop has only an inverted output.
+
+The tile links hold three quarters of the top. Each has 240 registers: the
+two schedule words with the pointer, the next slot and the code lookup (76),
+the MSE window with its symbol count, three-part sum and result (95), the
+read tracking and the 32-bit reply (42), and the tile's configuration
+command and reset (27). The other units take 4,594 cells, set by the bus
+widths and the register map, so the estimate left about 590 cells for each
+link, where each takes 827 to 845. The cells beyond the estimate are
+therefore the per-link state above, repeated 16 times. Nothing was cut or
+added to move the count.
+
+The figures come from commit ``939b401``, which holds the frozen RTL, with
+the top's synthesis script and settings and the tiles as black boxes timed
+by the tile's slow view. The flat run is the one that ``make synth-eq_top``
+makes and gives 17,093 cells, 16 of them the tile instances. The run with
+every module kept gives 18,009 with the tile instances. The block's sign-off
+run counted 17,107 cells, with the tile view of the tile build that it was
+made on.
 
 The block is built around the tile array. Eight tiles and seven channels of
 about 10 um make 530 um, and two rows with the channel between them make
