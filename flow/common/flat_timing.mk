@@ -63,12 +63,20 @@ flat-timing: $(FLAT_REPORTS)
 	if [ $$failed = 0 ]; then echo "flat_timing: PASS"; else echo "flat_timing: FAIL"; exit 1; fi
 
 # Tap-accumulate paths of every tile instance, on flat timing at SS
-$(BUILD)/reports/tap_loop.txt: $(FLAT_LAYOUTS) $(call flat_tile_spef,ss) $(call flat_top_spef,ss) \
-		constraints/eq_top_common.sdc constraints/eq_top_func.sdc flow/common/tap_loop_report.tcl $(FLAT_SCRIPTS)
+# The report always reads the final layouts of both levels with propagated
+# clocks and their extracted parasitics, whatever flat-timing is given, since
+# it is handed over with them. tap-loop fails on a negative slack.
+TAP_LOOP_REPORT := $(BUILD)/reports/tap_loop.txt
+
+$(TAP_LOOP_REPORT): $(TILE)/final.odb $(TOP)/final.odb constraints/eq_top_common.sdc constraints/eq_top_func.sdc \
+		flow/common/tap_loop_report.tcl $(FLAT_SCRIPTS)
 	@mkdir -p $(FLAT)/logs
-	FLAT_CLOCKS=$(FLAT_CLOCKS) TAP_LOOP_REPORT=$@ \
-	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	    FLAT_TILE_SPEF=$(call flat_tile_spef,ss) FLAT_TOP_SPEF=$(call flat_top_spef,ss) \
+	FLAT_CLOCKS=propagated TAP_LOOP_REPORT=$@ \
+	    FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
+	    FLAT_TILE_SPEF=$(call flat_extracted,$(TILE),final,ss) FLAT_TOP_SPEF=$(call flat_extracted,$(TOP),final,ss) \
 	    $(PLACE_ROUTE) flow/common/tap_loop_report.tcl 2>&1 | tee $(FLAT)/logs/tap_loop.log
 
-tap-loop: $(BUILD)/reports/tap_loop.txt
+tap-loop: $(TAP_LOOP_REPORT)
+	@verdict=$$(grep '^Verdict: ' $< | tail -1 || true); \
+	echo "tap_loop: $${verdict:-no verdict in $<}"; \
+	[ "$$verdict" = "Verdict: PASS" ]
