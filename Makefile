@@ -76,7 +76,7 @@ $(eval $(call tile_stage,16_fill,fill,15_eco,$(LONG_THREADS)))
 $(eval $(call tile_stage,final,final,16_fill,$(LONG_THREADS)))
 
 # Stages that extract the routed wires
-$(addprefix $(TILE)/stamps/,14_route.sha 15_eco.sha final.sha): flow/common/extraction.tcl
+$(addprefix $(TILE)/stamps/,14_route.sha 15_eco.sha final.sha): flow/common/extraction.tcl flow/common/extract_routed.tcl
 
 place-eq_tile: $(TILE)/10_placed.odb
 route-eq_tile: $(TILE)/14_route.odb
@@ -154,8 +154,11 @@ early-eq_tile: $(TILE)/10_placed.odb
 
 # Whole sign-off of the routed tile
 # Run one whole sign-off on the machine at a time: it takes most of its memory.
+# Give make SIGNOFF_OPTIONS=--record to write the run's figures into runs/.
+SIGNOFF_OPTIONS ?=
+
 signoff-eq_tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
-	signoff run signoff/eq_tile.toml -j $(THREADS) --out $(BUILD)/signoff/eq_tile
+	signoff run signoff/eq_tile.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_tile
 
 clean-eq_tile:
 	rm -rf $(TILE)
@@ -165,9 +168,12 @@ FORCE:
 -include flow/eq_top/rules.mk
 -include flow/common/flat_timing.mk
 -include flow/common/picture.mk
+-include flow/common/correlation.mk
+-include flow/common/handoff.mk
 -include checks/ci.mk
 
-# Whole sign-off of every level, then the project's own checks
+# Whole sign-off of every level, then the project's own checks, and flat
+# timing on the routed layouts
 # Every part runs even when one before it fails, and the target fails at the
 # end if any part did. The tile goes first, since the block's run reads its
 # verdict.
@@ -176,5 +182,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-eq_tile signoff-eq_tile || status=1; \
 	$(MAKE) --no-print-directory views-eq_top signoff-eq_top || status=1; \
-	$(MAKE) --no-print-directory checks flat-timing tap-loop || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory flat-timing tap-loop FLAT_TILE_STAGE=final FLAT_TOP_STAGE=final \
+	    FLAT_CLOCKS=propagated || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 open_stage 14_route $timing_corners
 
 # Time the routed tile on extracted wires
-extract_wires $build_dir/15_eco_start.spef
+extract_wires $build_dir/14_route.def $build_dir/15_eco_start.spef
 report_corner_slacks eco_start $timing_corners
 
 # Note each cell's master, to tell the cells that the repair leaves alone
@@ -51,6 +51,6 @@ save_stage 15_eco
 
 # Time the repaired tile on extracted wires
 # The stage is saved first, because extraction drops the router's patches.
-extract_wires $build_dir/15_eco.spef
+extract_wires $build_dir/15_eco.def $build_dir/15_eco.spef
 report_corner_slacks eco $timing_corners
 report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded > $reports/eco_hold.txt

@@ -77,8 +77,9 @@ set setup_margin 10
 set hold_margin 10
 
 # ECO on the routed tile
-# The ECO repairs on extracted wires, where a few ps of hold margin are
-# enough to cover the sign-off extraction.
+# The ECO repairs on the sign-off's own extraction, and keeps 5 ps of hold
+# for the tile's placement in the block, where flat timing reads hold a few
+# ps worse than the tile alone.
 set eco_hold_margin 5
 
 # Routing

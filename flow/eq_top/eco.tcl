@@ -7,7 +7,7 @@ open_top_stage 13_route $timing_corners
 limit_routing_layers
 
 # Time the routed block on extracted wires
-extract_wires $build_dir/14_eco_start.spef
+extract_wires $build_dir/13_route.def $build_dir/14_eco_start.spef
 report_slacks eco_start $timing_corners
 
 # Note each cell's master, to tell the cells that the repair leaves alone
@@ -90,7 +90,7 @@ save_stage 14_eco
 
 # Time the repaired block on extracted wires
 # The stage is saved first, because extraction drops the router's patches.
-extract_wires $build_dir/14_eco.spef
+extract_wires $build_dir/14_eco.def $build_dir/14_eco.spef
 report_slacks eco $timing_corners
 report_checks -path_delay max -scenes SS -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} > $reports/eco_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/eco_hold.txt

@@ -16,7 +16,7 @@ save_stage final
 # The stage is saved first, because extraction drops the router's patches.
 set reports $build_dir/reports
 file mkdir $reports
-extract_wires $build_dir/final.spef
+extract_wires $build_dir/final.def $build_dir/final.spef
 report_slacks final $timing_corners
 foreach corner $timing_corners {
     report_clock_latency -clock clk -scenes $corner

@@ -15,7 +15,7 @@ save_stage 13_route
 
 # Time the routed block on extracted wires
 # The stage is saved first, because extraction drops the router's patches.
-extract_wires $build_dir/13_route.spef
+extract_wires $build_dir/13_route.def $build_dir/13_route.spef
 report_slacks route $timing_corners
 report_checks -path_delay max -scenes SS -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} > $reports/route_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 10 -sort_by_slack -format full_clock_expanded > $reports/route_hold.txt

@@ -74,7 +74,7 @@ $(eval $(call top_stage,15_fill,fill,14_eco,$(LONG_THREADS)))
 $(eval $(call top_stage,final,final,15_fill,$(LONG_THREADS)))
 
 # Stages that extract the routed wires
-$(addprefix $(TOP)/stamps/,13_route.sha 14_eco.sha final.sha): flow/common/extraction.tcl
+$(addprefix $(TOP)/stamps/,13_route.sha 14_eco.sha final.sha): flow/common/extraction.tcl flow/common/extract_routed.tcl
 
 place-eq_top: $(TOP)/9_placed.odb
 route-eq_top: $(TOP)/13_route.odb
@@ -138,7 +138,7 @@ early-eq_top: $(TOP)/9_placed.odb tile-views-eq_top
 # Whole sign-off of the routed top, after the tile's own
 # Run one whole sign-off on the machine at a time: it takes most of its memory.
 signoff-eq_top: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds tile-views-eq_top
-	signoff run signoff/eq_top.toml -j $(THREADS) --out $(BUILD)/signoff/eq_top
+	signoff run signoff/eq_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_top
 
 # Slack and limits alone, between layouts
 signoff-slack-eq_top: $(TOP)/final.odb tile-views-eq_top

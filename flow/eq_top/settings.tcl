@@ -278,9 +278,9 @@ set route_hold_margin -0.5
 # Setup is repaired with a small margin on the extracted wires, which moved
 # the broadcasts to the eastern links by about 1 ps from one extraction to
 # the next. Ends whose hold slack is under the floor get a hold buffer, if
-# their setup slack is over the second floor. The floor covers sign-off's own
-# extraction, which gives the long clock and broadcast wires about 10% more
-# capacitance and read a broadcast's hold at FF 9 ps below this flow's.
+# their setup slack is over the second floor. The extraction is the
+# sign-off's own, on which this flow's hold at registers equals the
+# sign-off's within 0.1 ps, so the floor is the margin that sign-off keeps.
 set eco_setup_margin 5.0
 set eco_hold_floor 10.0
 set eco_hold_setup_floor 60.0
