@@ -80,3 +80,19 @@ tap-loop: $(TAP_LOOP_REPORT)
 	@verdict=$$(grep '^Verdict: ' $< | tail -1 || true); \
 	echo "tap_loop: $${verdict:-no verdict in $<}"; \
 	[ "$$verdict" = "Verdict: PASS" ]
+
+# Clock arrival at the registers of the block at each corner, on the final
+# layouts, for the integration notes and the hand-off
+CLOCK_REPORTS := $(foreach corner,ss tt ff,$(BUILD)/reports/clocks_$(corner).txt)
+
+$(BUILD)/reports/clocks_%.txt: $(TILE)/final.odb $(TOP)/final.odb constraints/eq_top_common.sdc \
+		constraints/eq_top_func.sdc flow/common/clock_report.tcl $(FLAT_SCRIPTS)
+	@mkdir -p $(FLAT)/logs $(@D)
+	CLOCK_CORNER=$* CLOCK_REPORT=$@ FLAT_CLOCKS=propagated \
+	    FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
+	    FLAT_TILE_SPEF=$(TILE)/final.spef FLAT_TOP_SPEF=$(TOP)/final.spef \
+	    $(PLACE_ROUTE) flow/common/clock_report.tcl 2>&1 | tee $(FLAT)/logs/clocks_$*.log
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORTS)
+	@cat $^

@@ -38,8 +38,8 @@ dict for {name file} $flat_inputs {
         error "flat_timing: no $name file $file"
     }
 }
-if {$flat_corner ni {SS FF}} {
-    error "flat_timing: corner $flat_corner is neither SS nor FF"
+if {$flat_corner ni {SS TT FF}} {
+    error "flat_timing: corner $flat_corner is not SS, TT or FF"
 }
 set flat_clocks $::env(FLAT_CLOCKS)
 if {$flat_clocks ni {ideal propagated}} {
