@@ -434,7 +434,7 @@ sample pins and the configuration and scan pins fit on the south edge on M5,
 and the 33 symbol pins on the north edge.
 
 The top's own logic was estimated at about 14,000 cells and is planned at
-17,077, the count of its synthesis, with 5,569 registers. The table splits
+17,087, the count of its synthesis, with 5,570 registers. The table splits
 the top by unit, from a synthesis of the same design with every module kept
 apart.
 
@@ -447,19 +447,19 @@ apart.
      - Registers
    * - AHB-Lite slave
      - ``ahb_slave``
-     - 205
+     - 207
      - 49
    * - Register crossing
      - ``cfg_crossing`` with its four ``sync_2ff``
-     - 322
-     - 138
+     - 324
+     - 139
    * - Common registers
      - ``global_config`` and the four ``reply_group``
      - 878
      - 240
    * - Tile links, with their schedules and MSE counters
-     - 16 ``tile_link``, 827 to 845 cells each
-     - 13,399
+     - 16 ``tile_link``, 828 to 844 cells each
+     - 13,435
      - 3,840
    * - Sample port
      - ``sample_port``
@@ -474,36 +474,33 @@ apart.
      - 5
      - 2
    * - Top level
-     - Port buffers, two inverters and a tie cell in ``eq_top``
-     - 15
+     - Port buffers, inverters and a tie cell in ``eq_top``
+     - 21
      - 0
    * - Sum
      -
-     - 17,993
-     - 5,569
+     - 18,039
+     - 5,570
 
-The kept modules come to 916 cells (5.4%) more than the flat netlist, 764
-inverters and 152 other gates. Flat synthesis saves them by optimizing across
-module borders, for example by folding the inverter behind a flip-flop into
-the gates that read it, since the kit's flip-flop has only an inverted output.
+The kept modules come to 952 cells (5.6%) more than the flat netlist, most
+of them inverters. Flat synthesis saves them by optimizing across module
+borders, for example by folding the inverter behind a flip-flop into the
+gates that read it, since the kit's flip-flop has only an inverted output.
 
 The tile links hold three quarters of the top. Each has 240 registers: the
 two schedule words with the pointer, the next slot and the code lookup (76),
 the MSE window with its symbol count, three-part sum and result (95), the
 read tracking and the 32-bit reply (42), and the tile's configuration
-command and reset (27). The other units take 4,594 cells, set by the bus
+command and reset (27). The other units take 4,604 cells, set by the bus
 widths and the register map, so the estimate left about 590 cells for each
-link, where each takes 827 to 845. The cells beyond the estimate are
+link, where each takes 828 to 844. The cells beyond the estimate are
 therefore the per-link state above, repeated 16 times. Nothing was cut or
 added to move the count.
 
-The figures come from commit ``939b401``, which holds the frozen RTL, with
-the top's synthesis script and settings and the tiles as black boxes timed
-by the tile's slow view. The flat run is the one that ``make synth-eq_top``
-makes and gives 17,093 cells, 16 of them the tile instances. The run with
-every module kept gives 18,009 with the tile instances. The block's sign-off
-run counted 17,107 cells, with the tile view of the tile build that it was
-made on.
+The figures come from commit ``33c9d3c``, with the top's synthesis script
+and settings and the tiles as black boxes timed by the tile's slow view of
+the same commit. The flat run is the one that ``make synth-eq_top`` makes
+and gives 17,103 cells, 16 of them the tile instances.
 
 The block is built around the tile array. Eight tiles and seven channels of
 about 10 um make 530 um, and two rows with the channel between them make
