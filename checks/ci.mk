@@ -28,10 +28,10 @@ TOP_SCAN := --level eq_top --chains clk:0-4,hclk:5 --shortest hclk \
 	--unscanned '^u_reset_sync[./]' --synchronizer '^(.*)[./](first|second)_stage' \
 	--hard-chains eq_tile 8
 
-CI_STEPS := bench-tile bench-top tile-place tile-equiv tile-early top-synth top-early \
+CI_STEPS := bench-tile bench-top bench-gates tile-place tile-equiv tile-early top-synth top-early \
 	vt-tile vt-top floorplan-tile scan-tile reset-xcheck selftest selftest-tile selftest-top
 
-.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) checks
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) checks bench-gates
 
 ci:
 	@rm -rf $(CI_DIR)/steps $(CI_DIR)/logs
@@ -46,6 +46,24 @@ ci-bench-tile:
 
 ci-bench-top:
 	@$(CI_STEP) bench-top -- signoff run signoff/eq_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/top
+
+# Every bench run on the RTL with the clock-gate checks, which need the
+# design's hierarchy and so stay out of the sign-off command's bench
+BENCH_RUNS := workload schedule taps mse extremes modes ahb resets crossing random_start:1 random_start:2
+
+bench-gates:
+	@mkdir -p $(CI_DIR)
+	@for run in $(BENCH_RUNS); do \
+	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	    echo "bench-gates: $$test, seed $$seed"; \
+	    $(SIMULATE) -f tb/eq_top_tb.f --top eq_top_tb +test=$$test +seed=$$seed > $(CI_DIR)/bench_gates_$${test}_$${seed}.log 2>&1 \
+	        || { tail -20 $(CI_DIR)/bench_gates_$${test}_$${seed}.log; echo "bench-gates: $$test FAIL"; exit 1; }; \
+	    grep -q "BENCH PASS" $(CI_DIR)/bench_gates_$${test}_$${seed}.log || { echo "bench-gates: $$test gave no BENCH PASS"; exit 1; }; \
+	done; \
+	echo "bench-gates: PASS"
+
+ci-bench-gates:
+	@$(CI_STEP) bench-gates -- $(MAKE) --no-print-directory bench-gates
 
 # Tile flow through global placement, its proof and its constraints
 ci-tile-place:

@@ -306,19 +306,108 @@ Clocks
 
 The clocks are asynchronous. Every signal that crosses between them goes
 through ``sync_2ff``, or is a payload held steady while a synchronized
-request or acknowledge is pending. The exception is ``hresetn``, during which
-the request payload is clocked again from the bus (see Resets). Those
+request or acknowledge is pending. The exception is ``hresetn``, from whose third
+edge on the request payload is clocked again from the bus (see Resets). Those
 crossings are bounded by ``set_max_delay`` of one compute period with
 ``-ignore_clock_latency``.
 
 Clock gates are instances of ``clock_gate``, a wrapper of the kit's
-integrated clock gate, with its test enable on ``scan_en``. Each gate's enable
-includes its domain's reset, so that a reset reaches every register behind it.
-The gate of the crossing's read data is the exception, because that register
-holds data only and must keep it through a compute reset. The tile
-gates each pipeline stage by its valid, each tap accumulator by its own
-(update and not freeze) or load or reset, and each configuration register by
-its write.
+integrated clock gate, with its test enable on ``scan_en``. A gate is open in
+every cycle of its domain's reset, so that the reset reaches every register
+behind it, and otherwise in exactly the cycles that the table gives. In every
+other cycle it is closed and its registers hold. There are two exceptions.
+The read-data gate of ``cfg_crossing`` is not opened by the reset, because
+the fabric side may still take the data of an acknowledge that rose just
+before a compute reset. The payload gate of ``cfg_crossing`` opens in
+``hresetn`` only from its third ``hclk`` edge on (see Resets).
+
+A tile's gates follow the tile's ``rst_n``, and the gates of a ``tile_link``
+follow the reset that the link registers for its tile. The other gates of the
+top follow the synchronized compute reset, and the payload gate of
+``cfg_crossing`` follows ``hresetn``. A gate that is open in the cycle before
+an edge clocks its registers at that edge. Edges of a symbol are counted as in
+Pipeline and latency, and those of a command as in the interface description
+(Covellite-EQ interface, tile ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open before
+   * - ``tile_input``, sample gate
+     - Input register
+     - Edge 0 of each sample that the tile accepts
+   * - ``delay_line``, history gate
+     - Sample history
+     - Edge 1 of each valid symbol, and every edge while the tile is off and
+       the history holds a sample other than zero
+   * - ``delay_line``, stage n (1 to 9)
+     - Window copy of stage n
+     - Edge n of each valid symbol
+   * - ``fir_butterfly``, stage n (0 to 3)
+     - Products, carry-save sums, sums and ``y``
+     - Edge n + 1 of each valid symbol
+   * - ``eq_tile``, symbol gate
+     - The tile's ``sym_data``
+     - Edge 5 of each valid symbol
+   * - ``error_unit``, stage n (4 to 8)
+     - Error stages 1 to 4 and ``err_sq``
+     - Edge n + 1 of each valid symbol
+   * - ``tap_bank``, error, product and shift gates of each filter
+     - ``e`` beside the group, ``e * conj(x)``, the gradient shifted by ``k``
+     - Edges 9, 10 and 11 of each valid symbol
+   * - ``tap_accum``, one for each accumulator
+     - Tap accumulator
+     - Edge 12 of each valid symbol while the tile is not frozen, and edge 1
+       of each load of that tap
+   * - ``tile_config``, command gate
+     - Command address and data
+     - Edge 0 of each command
+   * - ``tile_config``, read gate
+     - ``cfg_rdata``
+     - Edge 1 of each read
+   * - ``config_register``, one for each register
+     - ``CONTROL``, ``STEP``, ``LEAK``, ``RADIUS0`` to ``RADIUS2``, ``LEVELS``
+     - Edge 1 of each write to that register
+   * - ``tile_link``, configuration gate
+     - The tile's ``cfg_addr`` and ``cfg_wdata``
+     - Each edge that passes a command to the tile
+   * - ``tile_link``, ``SCHED_LO`` and ``SCHED_HI`` gates
+     - That half of the schedule
+     - Each edge that takes a write to that register
+   * - ``tile_link``, result gate
+     - ``MSE_SUM`` and ``MSE_COUNT``
+     - Each edge that copies a complete window, within 3 cycles of the
+       ``err_valid`` of its last symbol
+   * - ``tile_link``, reply gate
+     - The link's reply data
+     - Each edge that registers a reply of the link
+   * - ``reply_group``, collect gate
+     - The group's reply data
+     - Each edge at which one of its four links replies
+   * - ``global_config``, window gate
+     - ``MSE_WINDOW``
+     - Each edge that takes a write to ``MSE_WINDOW``
+   * - ``global_config``, broadcast gate
+     - Command on the south strip
+     - Each edge that takes a command from the crossing
+   * - ``global_config``, collect gate
+     - Reply to the crossing
+     - Each edge that registers a reply
+   * - ``cfg_crossing``, payload gate (``hclk``)
+     - Access payload
+     - Each ``hclk`` edge at which the slave starts a compute-domain access
+   * - ``cfg_crossing``, command gate
+     - Command in the compute domain
+     - Each edge at which the compute side accepts a request
+   * - ``cfg_crossing``, read-data gate
+     - Read data held for the fabric side
+     - An edge with a reply to the access in flight, and no other
+   * - ``symbol_port``, one for each subcarrier
+     - That subcarrier's field of ``sym_data``
+     - Each edge with the tile's ``sym_valid`` high, and the edge after the
+       last of them, which clears the field
 
 Resets
 ------

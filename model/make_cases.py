@@ -16,6 +16,17 @@ FLUSH_CYCLES = 32
 SWITCH_ON_MARGIN = 80
 SATURATED_SYMBOLS = 4
 
+# Leak sweeps of the extremes case, one update at each L on zero samples. A tap
+# at -(L + 1) has every bit from L up set, so the update at L reads every term of
+# w >> L and adds 1. From -20 the first sweep finds each tap there for every L
+# from 16 down, and a term held at 0 leaves the tap 2^bit higher until L = 0
+# clears it. The second sweep raises every tap to 1, which reads 0 in every term
+# but bit 0 at L = 0, so that a weight bit held at 1 takes 2^bit off. The model
+# tests check that each such fault changes a tap that is read back.
+LEAK_SWEEP = [31, 24, 17] + list(range(16, -1, -1))
+LEAK_SWEEP_STARTS = (-20, 1)
+LEAK_SWEEP_READS = ((1,), (1, 0))
+
 RADII_16QAM = (512, 2560, 4608)
 LEVELS_16QAM = 32 | 16 << 8
 UNIT_TAP = 64 * 1024
@@ -297,8 +308,10 @@ def taps_case():
 
     # Moderate taps on tile 0, any value with junk above bit 17 on tiles 7 and 15
     extremes = [-131072, 131071, -1, 0, 1]
-    for tile in loaded:
-        for index in range(8 * eq.TAPS):
+
+    def load(tile, indexes):
+        commands = []
+        for index in indexes:
             if tile == 0:
                 value = rng.randint(-12000, 12000)
                 if index in (CENTER_XX, CENTER_YY):
@@ -308,16 +321,25 @@ def taps_case():
             else:
                 value = rng.randint(-131072, 131071) >> rng.randint(0, 6)
             junk = rng.getrandbits(14) << 18
-            setup.append(("W", tap_register(tile, index), (value & 0x3FFFF) | junk))
+            commands.append(("W", tap_register(tile, index), (value & 0x3FFFF) | junk))
+        return commands
+
+    for tile in loaded:
+        setup += load(tile, range(8 * eq.TAPS))
     case.barrier(setup + tap_reads(loaded) + [("R", tile_register(7, eq.CONTROL))])
 
     frames(case, rng, [40] * 8, gap_chance=0.1, amplitude=(-20, 20))
     case.barrier(tap_reads(loaded))
 
-    # Load while frozen and while adapting, then read every tap again
-    case.barrier([("W", tap_register(7, 5), 0x0001_2345),
-                  ("W", tap_register(0, 17), 0x0002_0000),
-                  ("W", tap_register(15, 23), 0x0000_0400)] + tap_reads(loaded))
+    # Load every tap again from the last down, so that a load that also reaches a
+    # higher tap shows, as the first load shows one that reaches a lower tap. Then
+    # load single taps while frozen and while adapting, and read every tap again.
+    setup = []
+    for tile in loaded:
+        setup += load(tile, reversed(range(8 * eq.TAPS)))
+    case.barrier(setup + [("W", tap_register(7, 5), 0x0001_2345),
+                          ("W", tap_register(0, 17), 0x0002_0000),
+                          ("W", tap_register(15, 23), 0x0000_0400)] + tap_reads(loaded))
     frames(case, rng, [30] * 6, gap_chance=0.1, amplitude=(-20, 20))
     case.barrier(tap_reads((7,)))
 
@@ -387,6 +409,43 @@ def saturate_taps(case, in_phase, target):
     print(f"{case.name}: every tap at {target} after {symbols} symbols")
 
 
+def leak_sweep(case, reads):
+    """One update on zero samples at each L of LEAK_SWEEP, reading every tap after those in reads."""
+    for leak in LEAK_SWEEP:
+        if any(tile.leak != leak for tile in case.model.tiles):
+            case.barrier([("W", tile_register(tile, eq.LEAK), leak) for tile in range(eq.SUBCARRIERS)])
+        case.play(True, False, 0)
+        if leak in reads:
+            case.barrier(tap_reads(range(eq.SUBCARRIERS)))
+
+
+def raise_taps(case):
+    """Take every tap from 0 to 1 with one update, and leave the error at 0."""
+    # Fill the window with in-phase samples of 1 in a frame of code 0, whose error on
+    # a zero symbol is 0, then strobe a frame of code 2. Its decision at level 4 gives
+    # an error of 1 + 1j on a zero symbol, so every gradient is 1 + 1j.
+    slot = (case.model.pointer + 2) % eq.SLOTS
+    schedule = eq.DECISION_QPSK << (2 * slot)
+    setup = []
+    for tile in range(eq.SUBCARRIERS):
+        setup += [("W", tile_register(tile, eq.LEAK), 31),
+                  ("W", tile_register(tile, eq.LEVELS), 4),
+                  ("W", tile_register(tile, eq.SCHED_LO), schedule & 0xFFFF_FFFF),
+                  ("W", tile_register(tile, eq.SCHED_HI), schedule >> 32)]
+    case.barrier(setup)
+    if any(weight != 0 for tile in case.model.tiles for weight in tile.weights):
+        raise ValueError(f"{case.name}: taps are not all 0 before they are raised")
+    word = constant_word(1)
+    case.play(True, True, word)
+    case.play(True, False, word)
+    case.play(True, True, word)
+
+    # Level 0 keeps every later error at 0 on zero symbols
+    case.barrier([("W", tile_register(tile, eq.LEVELS), 0) for tile in range(eq.SUBCARRIERS)])
+    if any(weight != 1 for tile in case.model.tiles for weight in tile.weights):
+        raise ValueError(f"{case.name}: taps did not all reach 1")
+
+
 def extremes_case():
     rng = random.Random(0xE7E3)
     case = Case("extremes")
@@ -448,22 +507,14 @@ def extremes_case():
     case.barrier([("W", tile_register(tile, eq.LEAK), 31) for tile in range(eq.SUBCARRIERS)])
     saturate_taps(case, -32, -131072)
 
-    # Leak every accumulator through L of 31, 24, 17 and 16 down to 1 on zero samples,
-    # from the rails and random values
+    # Leak every accumulator through each L, from -20 and then from 1
     for _ in range(2):
         case.play(True, False, 0)
-    setup = []
-    for tile in range(eq.SUBCARRIERS):
-        for index in range(8 * eq.TAPS):
-            rail = (tile + index) % 8
-            value = -131072 if rail == 0 else 131071 if rail == 1 else rng.randint(-131072, 131071)
-            setup.append(("W", tap_register(tile, index), value & 0x3FFFF))
-    case.barrier(setup)
-    for leak in [31, 24, 17] + list(range(16, 0, -1)):
-        if leak != 31:
-            case.barrier([("W", tile_register(tile, eq.LEAK), leak) for tile in range(eq.SUBCARRIERS)])
-        case.play(True, False, 0)
-    case.barrier(tap_reads(range(eq.SUBCARRIERS)))
+    case.barrier([("W", tap_register(tile, index), LEAK_SWEEP_STARTS[0] & 0x3FFFF)
+                  for tile in range(eq.SUBCARRIERS) for index in range(8 * eq.TAPS)])
+    leak_sweep(case, LEAK_SWEEP_READS[0])
+    raise_taps(case)
+    leak_sweep(case, LEAK_SWEEP_READS[1])
 
     # Adapt on random samples with extreme radii and levels, every k, L of 0 to 15 on
     # even tiles and 16 to 31 on odd ones, and boundary taps

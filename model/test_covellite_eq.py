@@ -6,6 +6,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import covellite_eq as eq  # noqa: E402
+import make_cases  # noqa: E402
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 CASE_NAMES = ("workload", "schedule", "taps", "mse", "extremes", "modes")
@@ -166,6 +167,101 @@ class TapUpdate(unittest.TestCase):
         self.assertEqual(gradients[eq.tap_address(1, 0, 0)], 7 * 2 + 7 * 1)
         self.assertEqual(gradients[eq.tap_address(1, 0, 1)], 7 * 2 - 7 * 1)
         self.assertEqual(gradients[eq.tap_address(1, 1, 0)], 0)
+
+
+WEIGHT_BITS = 18
+
+# Updates that raise the taps in the extremes case, all at L = 31
+RAISE_GRADIENTS = (0, 0, 1)
+
+
+def leak_terms():
+    """Every AND term of w >> L in one accumulator: the sign fill of each bit, and
+    each bit taken from the weight at each shift."""
+    terms = [("fill", bit, None) for bit in range(WEIGHT_BITS)]
+    terms += [("select", bit, shift) for shift in range(WEIGHT_BITS - 1) for bit in range(WEIGHT_BITS - 1 - shift)]
+    return terms
+
+
+def leak_value(weight, leak, held=None):
+    """w >> L formed bit by bit from the one-hot leak position. held is a term and 0,
+    for the term held at 0, or a term and 1, for the weight bit that it reads held at 1."""
+    position = min(leak, WEIGHT_BITS - 1)
+    term, level = held or (None, None)
+    bits = [(weight >> index) & 1 for index in range(WEIGHT_BITS)]
+    value = 0
+    for bit in range(WEIGHT_BITS):
+        sign = level if term == ("fill", bit, None) else bits[-1]
+        taken = position >= WEIGHT_BITS - 1 - bit and sign
+        for shift in range(WEIGHT_BITS - 1 - bit):
+            read = level if term == ("select", bit, shift) else bits[bit + shift]
+            taken = taken or (shift == position and read)
+        value |= int(bool(taken)) << bit
+    return eq.to_signed(value, WEIGHT_BITS)
+
+
+def leak_update(weight, leak, held=None, gradient=0):
+    """One update, saturated only where the weight and the gradient agree in sign."""
+    total = eq.to_signed(weight - leak_value(weight, leak, held) + gradient, WEIGHT_BITS)
+    if (weight < 0) == (gradient < 0) and (total < 0) != (gradient < 0):
+        return -(1 << (WEIGHT_BITS - 1)) if gradient < 0 else (1 << (WEIGHT_BITS - 1)) - 1
+    return total
+
+
+def sweep_readbacks(held=None):
+    """The value of one tap at each readback of the two leak sweeps."""
+    weight = make_cases.LEAK_SWEEP_STARTS[0]
+    readbacks = []
+    for sweep, reads in enumerate(make_cases.LEAK_SWEEP_READS):
+        if sweep > 0:
+            for gradient in RAISE_GRADIENTS:
+                weight = leak_update(weight, 31, held, gradient)
+        for leak in make_cases.LEAK_SWEEP:
+            weight = leak_update(weight, leak, held)
+            if leak in reads:
+                readbacks.append(weight)
+    return readbacks
+
+
+class LeakSweep(unittest.TestCase):
+    def test_bitwise_leak_is_the_shift(self):
+        for weight in (-131072, -65537, -20, -1, 0, 1, 77777, 131071):
+            for leak in range(32):
+                self.assertEqual(leak_value(weight, leak), weight >> leak)
+
+    def test_sweeps_follow_the_model(self):
+        tile = one_tile()
+        tile.weights[0] = make_cases.LEAK_SWEEP_STARTS[0]
+        readbacks = []
+        for sweep, reads in enumerate(make_cases.LEAK_SWEEP_READS):
+            if sweep > 0:
+                tile.write(eq.LEAK, 31)
+                for gradient in RAISE_GRADIENTS:
+                    tile.apply_update([gradient] + [0] * (8 * eq.TAPS - 1))
+                self.assertEqual(tile.weights[0], make_cases.LEAK_SWEEP_STARTS[sweep])
+            for leak in make_cases.LEAK_SWEEP:
+                tile.write(eq.LEAK, leak)
+                tile.apply_update([0] * (8 * eq.TAPS))
+                if leak in reads:
+                    readbacks.append(tile.weights[0])
+        self.assertEqual(readbacks, sweep_readbacks())
+
+    def test_every_term_is_read_back(self):
+        # A term held at 0 must change a tap that the extremes case reads back
+        plain = sweep_readbacks()
+        hidden = [term for term in leak_terms() if sweep_readbacks((term, 0)) == plain]
+        print(f"  leak sweeps: {len(leak_terms()) - len(hidden)} of {len(leak_terms())} terms held at 0 read back",
+              file=sys.stderr)
+        self.assertEqual(hidden, [])
+
+    def test_every_weight_bit_held_at_one_is_read_back(self):
+        # Bit 0 at L = 0 would need a tap with bit 0 clear before that update, and
+        # the second sweep holds it at 1
+        plain = sweep_readbacks()
+        hidden = [term for term in leak_terms() if sweep_readbacks((term, 1)) == plain]
+        print(f"  leak sweeps: {len(leak_terms()) - len(hidden)} of {len(leak_terms())} weight bits held at 1 read back",
+              file=sys.stderr)
+        self.assertEqual(hidden, [("select", 0, 0)])
 
 
 class Timing(unittest.TestCase):

@@ -1,3 +1,4 @@
++define+GATE_CHECKS
 rtl/eq_pkg.sv
 rtl/clock_gate.sv
 rtl/config_register.sv
