@@ -33,6 +33,28 @@ if {$corner ne "SS"} {
 file copy -force $build_dir/final.spef $views/eq_top.spef
 puts "views: wrote $views/eq_top.spef"
 
+# Add the M8 straps of the mesh to the supply pins, which the grid gives
+# only on M9, so that the abstract shows both layers of the supply. The
+# database is not saved, so the layout keeps its own pins.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set added 0
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+            $pin setPlacementStatus FIRM
+            incr added
+        }
+    }
+    if {!$added} {
+        error "views: $name has no M8 strap to show as a pin"
+    }
+    puts "views: $name pin takes $added M8 straps"
+}
+
 # Write the abstract
 write_abstract_lef $views/eq_top.lef
 puts "views: wrote $views/eq_top.lef"
