@@ -4,9 +4,10 @@ Mutant survivors closed and explained
 The sign-off command's mutant check was run again at both levels, first on
 the bench of ``d2d0833`` and then on the bench of the commit that adds these
 tests. Each run draws 30 mutants over all modules and 20 more in control
-logic, as described in Mutants and the tests they asked for. The RTL did not
-change, so the draw is the same, but a mutant that the prover settles in one
-run may stay open in another, and so the tile's first run drew survivors 27
+logic, as described in Mutants and the tests they asked for. Between the
+two top-level runs the RTL changed only in the crossing's payload gate, and
+the draw stayed the same, but a mutant that the prover settles in one run may
+stay open in another, and so the tile's first run drew survivors 27
 and 28 where the earlier record had others.
 
 Leak sweeps
