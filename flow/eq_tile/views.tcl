@@ -22,6 +22,25 @@ proc outside_bands {low high bands} {
     return $pieces
 }
 
+# Whether an obstruction is the tile's own wire on a pin: it overlaps a pin
+# shape of its layer and spans exactly the pin's width across the wire
+proc wire_on_pin {layer x1 y1 x2 y2 pin_shapes} {
+    foreach shape $pin_shapes {
+        lassign $shape pin_layer px1 py1 px2 py2
+        if {$pin_layer ne $layer} continue
+        if {$x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2} continue
+        if {$px2 - $px1 <= $py2 - $py1} {
+            set same [expr {abs($x1 - $px1) < 1e-4 && abs($x2 - $px2) < 1e-4}]
+        } else {
+            set same [expr {abs($y1 - $py1) < 1e-4 && abs($y2 - $py2) < 1e-4}]
+        }
+        if {$same} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Read one corner alone, so that the view holds only its delays
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
@@ -64,8 +83,9 @@ foreach obstruction [$block getObstructions] {
 
 # Write the abstract with the slow corner, then correct its obstructions
 # The writer repeats the tile's own wire on each pin as an obstruction of the
-# pin's layer, whose end then breaks the end-of-line rule against the pin,
-# so such copies are dropped. It writes no cut layers, so V4 and V5, which
+# pin's layer, at times longer than the pin, and the block's wire on the pin
+# then breaks the end-of-line rule against it. Obstructions of a pin's width
+# that overlap the pin are therefore dropped. It writes no cut layers, so V4 and V5, which
 # the tile uses up to its edges and beside its pins, are declared over the
 # whole tile, and the block's router keeps its own vias at spacing from them.
 # The M6 bands are opened, since the block routes there.
@@ -75,7 +95,7 @@ set lines [split [string trimright [read $raw] \n] \n]
 close $raw
 
 # Collect the pin shapes by layer
-set pin_shapes [dict create]
+set pin_shapes {}
 set in_pin 0
 set layer ""
 foreach line $lines {
@@ -85,10 +105,10 @@ foreach line $lines {
         set in_pin 0
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     } elseif {$in_pin && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
-        dict set pin_shapes [format "%s %.4f %.4f %.4f %.4f" $layer $x1 $y1 $x2 $y2] 1
+        lappend pin_shapes [list $layer $x1 $y1 $x2 $y2]
     }
 }
-if {[dict size $pin_shapes] == 0} {
+if {[llength $pin_shapes] == 0} {
     error "views: the abstract has no pin shapes"
 }
 
@@ -114,7 +134,7 @@ foreach line $lines {
         set in_obstructions 0
     } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     } elseif {$in_obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-        if {[dict exists $pin_shapes [format "%s %.4f %.4f %.4f %.4f" $layer $x1 $y1 $x2 $y2]]} {
+        if {[wire_on_pin $layer $x1 $y1 $x2 $y2 $pin_shapes]} {
             incr dropped
             continue
         }
@@ -134,4 +154,4 @@ foreach line $lines {
 close $lef
 file delete $views/eq_tile_raw.lef
 puts "views: wrote $views/eq_tile.lef, with [llength $bands] M6 bands opened in $opened obstructions,\
-    $dropped obstructions on pins dropped of [dict size $pin_shapes] pin shapes, and $cut_layers over the tile"
+    $dropped obstructions on pins dropped of [llength $pin_shapes] pin shapes, and $cut_layers over the tile"
