@@ -120,3 +120,47 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 
      - Block sign-off
+   * - 10
+     - ``eq_tile``
+     - ``71c22b9``
+     - GDS, sign-off slack check alone
+     - +37.1
+     - 0
+     - +10.7 (FF)
+     - 0
+     - not run
+     - 4,680
+     - Flow and sign-off correlation
+   * - 11
+     - ``eq_top``
+     - ``71c22b9``
+     - GDS, sign-off slack check alone
+     - +18.6
+     - 0
+     - +5.8 (FF)
+     - 1 track on 1 edge
+     - not run
+     - 
+     - Flow and sign-off correlation
+   * - 12
+     - ``eq_tile``
+     - ``d9bbc5b``
+     - Clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Rebuild and sign-off from a clean checkout
+   * - 12
+     - ``eq_top``
+     - ``d9bbc5b``
+     - Clean rebuild, whole sign-off, routing FAIL (32 end-of-line markers)
+     - +26.0 (flow)
+     - 0
+     - +10.0 (FF, flow)
+     - 1 track on 1 edge
+     - not ended
+     - 
+     - Rebuild and sign-off from a clean checkout
