@@ -1,103 +1,540 @@
 Covellite-EQ integration notes
 ==============================
 
-You receive ``eq_top`` as a hardened block with its own GDS, LEF, Liberty,
-netlist and constraints. It contains 16 copies of the hardened tile
-``eq_tile``, which you never place yourself. This note says what the block
-expects from its surroundings.
+You receive ``eq_top`` as a hardened block, ready to place in the chip. It
+contains 16 instances of the hardened tile ``eq_tile`` in two rows of eight,
+with the control top's logic in a strip along the south edge, a strip along
+the north edge and a column on the west edge. The tiles are already placed
+and routed inside the block, so you never place them yourself. This note
+gives what you need to place, power, clock, constrain and test the block. The
+function and the register map are in the Covellite-EQ specification and the
+Covellite-EQ interface.
 
-Placement
----------
+Figures below name the run of ``runs/`` that measured them, or the script or
+setting that fixes them.
 
-The block is a rectangle about twice as wide as it is tall. Place it so that
-its south edge faces the block that sends the samples and its north edge faces
-the block that takes the symbols. Both neighbours abut, and the port budgets
-below assume wires of a few micrometres outside the block. The AHB-Lite port,
-both clocks, both resets and every scan port are on the west edge.
+Outline and orientation
+-----------------------
 
-Clocks and resets
------------------
+The block is a rectangle of 617.760 x 308.880 um (190,814 um2), exactly 2:1,
+with a core of 615.600 x 306.720 um inside a margin of 1.08 um
+(``flow/eq_top/floorplan.tcl``, and run 9 for the area). Place it in R0
+only. Its pins stand on M4 and M5 in their preferred directions, its edges
+face fixed neighbours, and every check of the block was run in that
+orientation.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - What you must supply
-   * - ``clk``
-     - 1.0625 GHz in functional mode, 100 MHz in scan shift. The block builds
-       its own tree from the west-edge pin.
-   * - ``hclk``
-     - 400 MHz fabric clock, asynchronous to ``clk``, 100 MHz in scan shift
+   * - Edge
+     - Faces
+   * - South
+     - The block that sends the samples, abutting
+   * - North
+     - The block that takes the symbols, abutting
+   * - West
+     - The AHB-Lite fabric, the sources of both clocks and both resets, and
+       the scan controller
+   * - East
+     - Anything. The east edge has no pins.
+
+Subcarriers 0 to 7 lie in the south row from west to east and 8 to 15 above
+them. The sample and symbol pins of subcarriers ``c`` and ``c + 8`` lie
+under column ``c``, so each subcarrier's pins face its own tile.
+
+Put the block's origin on a multiple of 0.048 um in x and y. Its pins stand
+on M4 and M5 tracks that start at 0.012 um with a pitch of 0.048 um
+(``flow/eq_top/pins.tcl``), and the offset keeps them on your tracks.
+
+Pins
+----
+
+Every signal pin is on M5 on the south and north edges and on M4 on the west
+edge (``flow/eq_top/settings.tcl``). The LEF abstract gives the place of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Edge and layer
+     - Pitch
+   * - Samples
+     - ``samp_data[767:0]``, ``samp_valid``, ``samp_frame``
+     - 770
+     - South, M5
+     - 96 pins under each column, spread over the tile width less 1.0 um at
+       each end, about 0.58 um apart. The valid and the strobe stand in
+       the middle channel.
+   * - Symbols
+     - ``sym_data[511:0]``, ``sym_valid``
+     - 513
+     - North, M5
+     - 64 pins under each column, about 0.88 um apart. The valid stands in
+       the middle channel.
+   * - Compute clock, reset and top scan
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - 13
+     - West, M4, from 2.0 um above the south corner
+     - 0.384 um
+   * - Tile scan chains
+     - ``tile_scan_in[127:0]``, ``tile_scan_out[127:0]``
+     - 256
+     - West, M4, the south row's tiles beside the south strip and the north
+       row's around the channel between the rows
+     - 0.384 um, 16 pins a tile, inputs and outputs interleaved
+   * - Fabric clock, bus reset, AHB-Lite and the ``hclk`` chain
+     - ``hclk``, ``hresetn``, the AHB-Lite ports, ``scan_in[5]``,
+       ``scan_out[5]``
+     - 102
+     - West, M4, above the tile chains
+     - 0.384 um
+   * - Supply
+     - ``VDD``, ``VSS``
+     - Straps
+     - M9, over the whole block
+     - 21.6 um, see Power
+
+Within each column the south tile's field comes first, from the west. The
+pin pitches on the south and north edges vary by one track (0.048 um),
+because each pin is moved to its nearest track.
+
+Routing layers
+--------------
+
+The block routes its signals and clocks on M1 to M7 over its whole area,
+and its tiles stay within M1 to M6. Do not route any signal of the chip over
+the block on M1 to M7.
+
+M8 and M9 carry the block's supply mesh alone (``flow/eq_top/grid.tcl`` with
+the values of ``settings.tcl``). On each of the two layers the straps come
+in pairs, a VDD strap and a VSS strap, each 1.6 um wide with 1.6 um between
+them. A pair repeats every 21.6 um, starting 5.4 um from the core edge. M8
+runs horizontally and M9 vertically. The M9 straps are the block's supply
+pins.
+
+Between the pairs, 16.8 um of every 21.6 um is free on M8 and on M9. You can
+use that space for your own wires, at the kit's spacing from the straps.
+Note that such a wire couples to the block's M7 wires below it, and the
+block's extraction does not include it.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domains. You feed both from above, onto the M9 straps. The M9 straps reach
+the M8 straps, which reach the top's M7 straps, and those carry the supply
+down to the top's rows and to the tiles' M6 supply pins.
+
+Feed points
+~~~~~~~~~~~
+
+The sign-off assumed a checkerboard of 16 um bumps at a pitch of 43.2 um (two
+M9 strap pitches), centred on the die, with VDD and VSS alternating. That
+gives 14 columns and 7 rows, 49 bumps on each net. Each bump feeds the M9
+strap of its net under it at three points 5.33 um apart, 147 points a net.
+``flow/eq_top/bumps.py`` wrote these points from the grid of the layout,
+and they stand in the ``[power]`` table of ``signoff/eq_top.toml``.
+
+Place your bumps over the block in this pattern, or denser. If they differ in
+pitch, size, net or place, the top's IR figure below no longer holds, and
+the analysis must be run again with your feed points in that table.
+
+IR drop
+~~~~~~~
+
+The static IR drop limit is 3% per rail for the block, shared out as 1.0% in
+each tile, from its M6 pins to its cells, and 2.0% in the top, from the M9
+feed points to the tile pins and its own cells (Covellite-EQ specification,
+Layers and power). The two drops add. The analysis is static, at the typical
+corner, on the power of the testbench's workload. In run 12 the tile drew
+5.13 mW in its own run, and the block's analysis still counted each tile at
+the earlier 4.29 mW, so the block's figure of run 12 is low by that
+difference until the block is run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Tile, M6 pins to cells
+     - 1.0%
+     - 0.21% on VDD, 0.22% on VSS
+     - Run 12
+   * - Top, M9 feed points to tile pins and cells
+     - 2.0%
+     - 1.28% on VDD, 1.17% on VSS, with the tiles at 4.29 mW
+     - Run 12
+   * - Block, the two added
+     - 3.0%
+     - 1.50% at most
+     -
+   * - Your grid, from your supply to the bumps
+     - None of the 3%
+     -
+     -
+
+The README's table gives the figures of run 12. By budget
+none of the 3% is left to your grid, because the two shares use all of it,
+counted from the bumps. Your grid's drop from the supply to the bumps must
+therefore come out of the chip's own budget. The measured drops add up to
+1.50% at most, so about 1.5% of the 3% was unused in run 12. If you count
+your grid against the block's limit, it can take no more than that.
+
+Clocks
+------
+
+The block has two clocks, which are asynchronous to each other. Every signal
+that crosses between them is synchronized inside the block, so you need no
+relation of phase or frequency between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+   * - Compute
+     - ``clk``
+     - 1.0625 GHz (941 ps)
+     - 100 MHz (10 ns)
+     - 28 ps / 8 ps
+   * - Fabric
+     - ``hclk``
+     - 400 MHz (2.5 ns)
+     - 100 MHz (10 ns)
+     - 75 ps / 8 ps
+
+The block was timed with these uncertainties, so the jitter of your sources
+must fit within them, and with a ``BUFx4_ASAP7_75t_L`` driving each clock
+pin.
+
+``clk`` enters at the south end of the west edge and runs as a trunk along
+the south strip, with spines up the channels to the tiles. The block builds
+its own trees from both pins, and balances its registers against the tiles'
+clock pins and their own insertion delay (``flow/eq_top/clock_tree.tcl``).
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. Take the block's mean insertion delay as
+the latency of its clock pin when you balance your tree, so that the
+neighbours' registers and the block's see the same edge. The table gives the
+insertion delay of run 12 from ``make clock-report``, which
+times the routed block flat in the functional mode, on the extracted wires of
+both levels with the 5% derates. Insertion runs from the clock pin to the
+clock pin of every register, those inside the 16 tiles included. Earliest is
+the least arrival of the early analysis, latest the greatest of the late
+analysis, and skew the spread of the late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Mean insertion (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - SS
+     - ``clk``
+     - 580.0
+     - 483.2
+     - 597.5
+     - 41.0
+   * - SS
+     - ``hclk``
+     - 108.4
+     - 92.1
+     - 110.8
+     - 4.5
+   * - TT
+     - ``clk``
+     - 445.2
+     - 372.8
+     - 457.0
+     - 28.6
+   * - TT
+     - ``hclk``
+     - 79.9
+     - 67.7
+     - 82.4
+     - 4.5
+   * - FF
+     - ``clk``
+     - 369.0
+     - 304.6
+     - 379.4
+     - 33.0
+   * - FF
+     - ``hclk``
+     - 63.6
+     - 53.8
+     - 66.3
+     - 4.8
+
+The sign-off also measures the skew among the registers behind the ports.
+In run 8 it was 24.0 ps at SS, 15.8 ps at TT and 10.9 ps at FF, against a
+limit of 47 ps.
+
+Resets
+------
+
+Each reset can be applied alone, and each clears one clock domain. Both
+clocks must run during either reset, because each side of the crossing must
+see the other's reset before it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Assertion and release
    * - ``rst_n``
-     - Asynchronous assertion. Hold it low for 24 ``clk`` cycles and 8
-       ``hclk`` cycles, whichever is longer, with both clocks running.
+     - Compute
+     - 24 ``clk`` cycles and 8 ``hclk`` cycles, whichever is longer
+     - Both asynchronous. The block synchronizes the release.
    * - ``hresetn``
-     - The AHB bus reset, released on an ``hclk`` edge and timed as an AHB
-       input. Hold it low for at least 4 ``hclk`` cycles.
+     - Fabric
+     - 4 ``hclk`` cycles
+     - Both on an ``hclk`` edge, timed as an AHB-Lite input
 
-Either reset may be applied alone. A compute reset leaves the AHB slave
-working, and accesses to compute state then end with ERROR. A fabric reset
-leaves the equalizer running with its configuration.
+At the functional clocks the longer part of the ``rst_n`` minimum is the 24
+``clk`` cycles (22.6 ns against 20 ns). In shift mode, with both clocks at
+10 ns, it is 240 ns.
 
-Port timing
------------
+While ``rst_n`` is low, samples are ignored and ``sym_valid`` is low. The
+fabric domain keeps running. ``ID`` and ``STATUS`` answer OKAY, and any
+access to compute-domain state ends with ERROR. ``STATUS.compute_reset``
+reads 1 from 2 or 3 ``hclk`` edges after ``rst_n`` falls. An access that was
+waiting when ``rst_n`` fell ends with ERROR, or completes with the data read
+before the reset if its reply had already crossed. A write never lands after
+the reset, so every compute-domain register reads its reset value.
+
+After ``rst_n`` rises, the block ignores samples at the first two rising
+edges of ``clk`` and accepts them from the third, so a strobe at the third
+edge starts the first frame. On the bus, count the cycle that begins at the
+first ``hclk`` edge after ``rst_n`` rises as the first. An access to compute
+state whose address phase lies in that cycle ends with ERROR. In the second
+to fourth cycle it may end with ERROR or complete, and from the fifth cycle
+on it completes.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low from the
+first ``hclk`` edge of the reset, and the compute domain goes on equalizing
+with its configuration. An access in flight when ``hresetn`` falls is
+abandoned. A write in flight may or may not land, and if it lands it writes
+its own data. The master may change ``hwdata`` and the other inputs with
+``hresetn``. A transfer in the first cycle after ``hresetn`` rises is
+accepted, and it may wait while the compute side finishes the handshake that
+the reset abandoned. ``STATUS.compute_reset`` reads 0 in the first two cycles
+after ``hresetn`` rises, whatever the state of the compute domain.
+
+Applied together, in either order and overlapping, each reset needs its own
+minimum length. Both domains are then cleared and an access in flight is
+abandoned. From the third cycle after ``hresetn`` rises,
+``STATUS.compute_reset`` shows the compute domain, and once it reads 0,
+every register reads its reset value and accesses complete. The testbench
+applies both at their minimum lengths in a random order, up to five ``hclk``
+cycles apart, and reads every register afterwards.
+
+After the compute reset every tile is off, its taps are zero and the
+schedule holds code 0 in every slot. Software then sets up each tile and switches it on, as
+the Covellite-EQ interface describes under Address map.
+
+Scan
+----
+
+Every flip-flop of the block is a scan flip-flop, except the two of the
+compute reset synchronizer. The chains were inserted and stitched in the
+layout, so the netlist that you receive has them and the RTL does not. No
+chain crosses between clocks. The kit's scan flip-flop has only an inverted
+output, so the data invert from each cell of a chain to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+     - Ports
+   * - 5 top chains (0 to 4)
+     - ``clk``
+     - 1,066 or 1,067
+     - ``scan_in[4:0]``, ``scan_out[4:0]``
+   * - 1 top chain (5)
+     - ``hclk``
+     - 101
+     - ``scan_in[5]``, ``scan_out[5]``
+   * - 128 tile chains, 8 in each tile
+     - ``clk``
+     - 483 or 484
+     - ``tile_scan_in[8*t + c]``, ``tile_scan_out[8*t + c]`` for chain ``c``
+       of tile ``t``
+
+The tile chain lengths come from run 2. All lengths stand in the README's
+table, from the scan check of ``make checks`` at commit ``fcbed94``, whose
+shift simulation of the routed netlists shifted through every chain.
+
+To shift, run both clocks at 100 MHz, each from its own pin, hold ``scan_en``
+high and hold ``rst_n`` and ``hresetn`` high (released), as the shift
+simulation does. ``scan_en`` is also the test enable of every clock gate, so
+all gates are open while it is high. Hold ``scan_en`` low in functional
+operation.
+
+The shift constraints assume the following:
+
+- Both clocks at 10 ns, each from its own port, with the functional
+  uncertainties and the 5% derates.
+- ``scan_en`` constant at 1. Neither mode times ``scan_en`` as it changes,
+  so change it only while the clocks run at the shift period. The layout
+  bounds its buffer tree to 6 ns, 60% of the shift period.
+- Every port with 40% of its clock's period outside the block (4 ns), and a
+  minimum delay of 0.
+- The crossings between ``clk`` and ``hclk`` bounded to 941 ps, as in the
+  functional mode.
+
+Flat timing in shift mode gave +599.3 ps of setup at SS and +5.4 ps of hold
+at FF (run 8).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, from the mean clock arrival at
+the block's registers. An input budget of 376 ps leaves the block 565 ps, less
+uncertainty, from the pin to its first register. Every port has a minimum
+delay of 0, so the block needs each input to hold its value until that
+arrival, and holds each output until it.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside delay
-     - Driver and load assumed
+     - ``func``
+     - ``shift``
+     - Driver or load assumed
    * - ``samp_data``, ``samp_valid``, ``samp_frame``
      - ``clk``
      - 376 ps in
-     - ``BUFx2_ASAP7_75t_L``, 4 fF
+     - 4 ns in
+     - ``BUFx2_ASAP7_75t_L``
    * - ``sym_data``, ``sym_valid``
      - ``clk``
      - 376 ps out
-     - ``BUFx2_ASAP7_75t_L``, 4 fF
-   * - AHB-Lite ports and ``hresetn``
+     - 4 ns out
+     - 4 fF
+   * - AHB-Lite inputs and ``hresetn``
      - ``hclk``
-     - 1.375 ns in and out
+     - 1.375 ns in
+     - 4 ns in
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - 1.375 ns out
+     - 4 ns out
+     - 10 fF
+   * - ``scan_in[4:0]``, ``tile_scan_in``, ``scan_en``
+     - ``clk``
+     - 376.4 ps in (40%)
+     - 4 ns in
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``scan_out[4:0]``, ``tile_scan_out``
+     - ``clk``
+     - 376.4 ps out (40%)
+     - 4 ns out
+     - 10 fF
+   * - ``scan_in[5]`` and ``scan_out[5]``
+     - ``hclk``
+     - 1 ns in and out (40%)
+     - 4 ns in and out
      - ``BUFx4_ASAP7_75t_L``, 10 fF
-   * - Every other port
-     - its clock
-     - 40% of the period in and out
-     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - ``rst_n``
+     - none
+     - No input delay, 941 ps from the pin to the synchronizer
+     - The same
+     - ``BUFx4_ASAP7_75t_L``
 
-The delays count from the mean clock arrival at the block's port registers.
-The block's constraints are in ``constraints/``, one file per mode.
+The scan ports keep their budget in the functional mode too, because the
+scan data path of each flip-flop is timed in every mode. The budgets stand in
+``constraints/eq_top_func.sdc`` and ``eq_top_shift.sdc``, which share
+``eq_top_common.sdc``.
 
-Start-up
---------
+Hand-off views
+--------------
 
-After both resets every tile is off, its taps are zero and the schedule holds
-code 0 (radius-directed) in every slot. A typical start-up is:
+``make handoff`` collects the views of both levels in ``build/handoff/`` and
+lists every file in ``build/handoff/MANIFEST``, with its size, SHA-256 and
+the make target and script that made it, under the commit that it was built
+from. Before it copies each mode's constraints, it reads them in OpenSTA on
+the final netlist and parasitics, and requires the project's own slack, setup
+at SS and hold at FF, to within 0.05 ps.
 
-#. Write ``MSE_WINDOW``.
-#. For each tile in use, write ``STEP``, ``LEAK``, the radii and ``LEVELS``,
-   load the starting taps and write ``SCHED_LO`` and ``SCHED_HI``.
-#. Write ``CONTROL.enable`` of each tile in use. Each tile starts with the
-   next frame strobe.
+.. list-table::
+   :header-rows: 1
 
-The register map is in the interface description (Covellite-EQ interface,
-Address map).
+   * - File
+     - Use it for
+   * - ``eq_top.gds``
+     - The chip's GDS. It holds the tiles' layout and every cell of the top.
+   * - ``eq_top.lef``
+     - Floorplan and routing. The abstract gives the outline, the pins and
+       the obstructions.
+   * - ``eq_top_ss.lib``, ``eq_top_tt.lib``, ``eq_top_ff.lib``
+     - Timing of the chip at one corner each, in the functional mode
+   * - ``eq_top.v``
+     - Gate-level simulation, equivalence and the chip's netlist. It holds
+       the scan chains and instantiates ``eq_tile``.
+   * - ``eq_top.spef``
+     - Flat timing, with ``eq_top.v``. Read ``eq_tile.spef`` for each tile
+       instance.
+   * - ``eq_top_func.sdc``, ``eq_top_shift.sdc``
+     - The block's constraints, one file a mode
+   * - ``eq_tile.*``
+     - The same views of the tile, which you need with the block's netlist
+       and parasitics for flat timing and gate-level simulation
 
-Scan
-----
+The Liberty views are timing models of the routed block, written one corner a
+session, so that each holds the delays of its own corner alone. They were
+made with propagated clocks on the extracted wires and the functional
+constraints, with no driver on the clock pins, because a model would count
+the driver into each arc. For the shift mode, or to see inside the block,
+time the netlists with their parasitics instead. The SPEF comes from one
+extraction with the kit's rules, and serves every corner.
 
-Scan is inserted in the layout, so the netlists you receive have it and the
-RTL does not. Hold ``scan_en`` low in functional mode. In shift mode both
-clocks run at 100 MHz from their own pins. The top has 6 chains, chain 5 on
-``hclk``, and each tile has 8 chains, reached through ``tile_scan_in`` and
-``tile_scan_out`` (bit ``8*t + c`` for chain ``c`` of tile ``t``). ASAP7's scan
-flip-flop has only an inverted output, so the chains invert between cells.
+The hand-off constraints stand alone. The project's shared file is written
+into each, and the clock arrivals that its budgets count from are resolved
+to numbers, those of SS in the maximum delays and those of FF in the minimum
+delays.
 
-Power
------
+The tap-loop report, with the worst tap-accumulate path of every tile
+instance at SS and the Vt mix of its cells, comes from ``make tap-loop`` in
+``build/reports/tap_loop.txt``. In run 8 every instance gave +40.4 ps.
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, on an M8 and M9
-mesh that you feed from above. The static IR drop limit of 3% per rail is
-shared as 2.0% in the top and 1.0% in each tile, so your grid must deliver
-the supply at the block's M9 with no drop of its own counted against these.
+Not handed off or not checked
+-----------------------------
+
+The block is not yet signed off as a whole. The README says why, and the open
+items stand in ``signoff/pending`` with their figures. The following were
+not checked, or only in part.
+
+- DRC ran on a sample of windows, not the whole die. On a die of this size
+  the sign-off command checks a fifth of the 10 um windows, 385 of 1,922 in
+  run 9, which is its documented behaviour. The kit has no sign-off DRC
+  deck, so the command runs the open flow's deck and fails only on rules
+  that stock blocks do not break.
+- Antennas were not checked, because the kit has no antenna rules (runs 6
+  and 9).
+- LVS is that of the sign-off command, which traces the GDS's metal and vias
+  to every pin and holds each cell's layout to its library's, without
+  extracting devices. It passed in run 9. The open flow's own LVS step is
+  not used.
+- IR drop is static only. No dynamic IR drop, power-aware or current
+  density analysis was run, so electromigration of the grid is unchecked.
+- The GDS holds filler and decap cells in every row but no metal fill, and
+  density rules were not checked.
+- Crosstalk is not part of the sign-off's timing.
+- The shift mode has no Liberty view, as described above.
