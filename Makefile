@@ -156,9 +156,12 @@ early-eq_tile: $(TILE)/10_placed.odb
 # Run one whole sign-off on the machine at a time: it takes most of its memory.
 # Give make SIGNOFF_OPTIONS=--record to write the run's figures into runs/.
 SIGNOFF_OPTIONS ?=
+# A whole sign-off runs alone on the machine, so it takes most of its cores;
+# the count is pinned so that runs repeat.
+SIGNOFF_THREADS := 12
 
 signoff-eq_tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
-	signoff run signoff/eq_tile.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_tile
+	signoff run signoff/eq_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_tile
 
 clean-eq_tile:
 	rm -rf $(TILE)

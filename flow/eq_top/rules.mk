@@ -138,7 +138,7 @@ early-eq_top: $(TOP)/9_placed.odb tile-views-eq_top
 # Whole sign-off of the routed top, after the tile's own
 # Run one whole sign-off on the machine at a time: it takes most of its memory.
 signoff-eq_top: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds tile-views-eq_top
-	signoff run signoff/eq_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_top
+	signoff run signoff/eq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_top
 
 # Slack and limits alone, between layouts
 signoff-slack-eq_top: $(TOP)/final.odb tile-views-eq_top
