@@ -72,57 +72,87 @@ proc report_slacks {label corners} {
     }
 }
 
-# Move logic out of the channels, which keep only repeaters
-# Global placement lets a gate between a north-row tile and its link settle
-# over the south row, and legalization then drops it into a channel. Such a
-# gate goes to the strip nearer to it, above or below the tile array.
-proc clear_channels {} {
-    set block [ord::get_db_block]
-    set channels {}
-    foreach blockage [$block getBlockages] {
+# Keep logic out of the channels, which hold only repeaters and clock buffers
+# The channels are soft blockages: the placer keeps logic out of them, while
+# buffering may use them. The legalizer ignores soft blockages, and where the
+# strips beside a channel's mouth are full it puts logic into the channel,
+# and again into it after any move by hand. So logic is legalized with a hard
+# blockage over each channel, while the cells that may stand there are
+# locked where they are; the blockages are removed and the cells freed after.
+
+# Whether a master is logic, which the channels may not hold
+proc channel_logic {master} {
+    return [expr {![regexp {^(BUF|INV|HB[0-9]|CKINV|TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+# The channels, as the soft blockages of the floorplan
+proc channel_boxes {} {
+    set boxes {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
         if {[$blockage isSoft]} {
-            lappend channels [$blockage getBBox]
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set south 1e12
-    set north -1e12
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set south [expr {min($south, [$box yMin])}]
-        set north [expr {max($north, [$box yMax])}]
-    }
-    set halo [expr {round($::tile_halo * [$block getDbUnitsPerMicron])}]
-    set moved 0
-    foreach inst [$block getInsts] {
+    return $boxes
+}
+
+# The placed cells that overlap a channel, logic or not
+proc cells_in_channels {want_logic} {
+    set boxes [channel_boxes]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isFixed]} continue
-        if {[regexp {^(BUF|INV|HB[0-9]|CKINV|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        if {[channel_logic $master] != $want_logic} continue
         set box [$inst getBBox]
-        foreach channel $channels {
-            if {[$box xMax] <= [$channel xMin] || [$box xMin] >= [$channel xMax]
-                || [$box yMax] <= [$channel yMin] || [$box yMin] >= [$channel yMax]} continue
-            if {[$box yMin] - $south < $north - [$box yMax]} {
-                set y [expr {$south - $halo - [$master getHeight]}]
-            } else {
-                set y [expr {$north + $halo}]
-            }
-            $inst setLocation [$box xMin] $y
-            incr moved
+        foreach channel $boxes {
+            lassign $channel x1 y1 x2 y2
+            if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+            lappend found $inst
             break
         }
     }
-    puts "legalize: $moved gates moved out of the channels"
-    return $moved
+    return $found
 }
 
-# Legalize, then move logic out of the channels and legalize again
-# Every stage that can place or resize logic ends with this, the ECO included,
-# so that only repeaters and clock buffers stay in the channels.
+# Legalize, then move logic out of the channels
+# Every stage that can place or resize logic ends with this, the ECO included.
+# A stage that still leaves logic in a channel stops.
 proc legalize {} {
     detailed_placement
-    if {[clear_channels] > 0} {
-        detailed_placement
+    set logic [cells_in_channels 1]
+    if {[llength $logic] == 0} {
+        puts "legalize: no logic in the channels"
+        return
+    }
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [cells_in_channels 0] {
+        if {[$inst isFixed]} continue
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+    set fences {}
+    foreach channel [channel_boxes] {
+        lappend fences [odb::dbBlockage_create $block {*}$channel]
+    }
+    set status [catch {detailed_placement} message]
+    foreach fence $fences {
+        odb::dbBlockage_destroy $fence
+    }
+    foreach pair $locked {
+        lassign $pair inst old
+        $inst setPlacementStatus $old
+    }
+    if {$status} {
+        error "legalize: moving logic out of the channels failed: $message"
+    }
+    set left [cells_in_channels 1]
+    puts "legalize: [llength $logic] logic cells moved out of the channels,\
+        [llength $locked] repeaters and clock cells kept there, [llength $left] logic cells left"
+    if {[llength $left] > 0} {
+        error "legalize: logic is still in the channels: [lmap inst [lrange $left 0 4] {$inst getName}]"
     }
 }
 
