@@ -148,10 +148,8 @@ The static IR drop limit is 3% per rail for the block, shared out as 1.0% in
 each tile, from its M6 pins to its cells, and 2.0% in the top, from the M9
 feed points to the tile pins and its own cells (Covellite-EQ specification,
 Layers and power). The two drops add. The analysis is static, at the typical
-corner, on the power of the testbench's workload. In run 12 the tile drew
-5.13 mW in its own run, and the block's analysis still counted each tile at
-the earlier 4.29 mW, so the block's figure of run 12 is low by that
-difference until the block is run again.
+corner, on the power of the testbench's workload. The block's analysis
+counts each tile at the 5.13 mW that the tile draws in its own run.
 
 .. list-table::
    :header-rows: 1
@@ -163,25 +161,25 @@ difference until the block is run again.
    * - Tile, M6 pins to cells
      - 1.0%
      - 0.21% on VDD, 0.22% on VSS
-     - Run 12
+     - Run 14
    * - Top, M9 feed points to tile pins and cells
      - 2.0%
-     - 1.28% on VDD, 1.17% on VSS, with the tiles at 4.29 mW
-     - Run 12
+     - 1.38% on VDD, 1.26% on VSS
+     - Run 14
    * - Block, the two added
      - 3.0%
-     - 1.50% at most
+     - 1.60% at most (VDD)
      -
    * - Your grid, from your supply to the bumps
      - None of the 3%
      -
      -
 
-The README's table gives the figures of run 12. By budget
+The README's table gives the figures of run 14, the release run. By budget
 none of the 3% is left to your grid, because the two shares use all of it,
 counted from the bumps. Your grid's drop from the supply to the bumps must
 therefore come out of the chip's own budget. The measured drops add up to
-1.50% at most, so about 1.5% of the 3% was unused in run 12. If you count
+1.60% at most, on VDD, so about 1.4% of the 3% was unused in run 14. If you count
 your grid against the block's limit, it can take no more than that.
 
 Clocks
@@ -223,7 +221,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. Take the block's mean insertion delay as
 the latency of its clock pin when you balance your tree, so that the
 neighbours' registers and the block's see the same edge. The table gives the
-insertion delay of run 12 from ``make clock-report``, which
+insertion delay of run 14, the release run, from ``make clock-report``, which
 times the routed block flat in the functional mode, on the extracted wires of
 both levels with the 5% derates. Insertion runs from the clock pin to the
 clock pin of every register, those inside the 16 tiles included. Earliest is
@@ -241,43 +239,43 @@ analysis, and skew the spread of the late arrivals.
      - Skew (ps)
    * - SS
      - ``clk``
-     - 580.0
-     - 483.2
-     - 597.5
-     - 41.0
+     - 574.7
+     - 478.3
+     - 590.9
+     - 37.7
    * - SS
      - ``hclk``
-     - 108.4
+     - 108.7
      - 92.1
-     - 110.8
-     - 4.5
-   * - TT
-     - ``clk``
-     - 445.2
-     - 372.8
-     - 457.0
-     - 28.6
-   * - TT
-     - ``hclk``
-     - 79.9
-     - 67.7
-     - 82.4
-     - 4.5
-   * - FF
-     - ``clk``
-     - 369.0
-     - 304.6
-     - 379.4
-     - 33.0
-   * - FF
-     - ``hclk``
-     - 63.6
-     - 53.8
-     - 66.3
+     - 111.1
      - 4.8
+   * - TT
+     - ``clk``
+     - 441.6
+     - 368.7
+     - 451.1
+     - 25.1
+   * - TT
+     - ``hclk``
+     - 80.2
+     - 67.7
+     - 82.8
+     - 5.0
+   * - FF
+     - ``clk``
+     - 366.5
+     - 305.0
+     - 374.8
+     - 28.3
+   * - FF
+     - ``hclk``
+     - 63.9
+     - 53.7
+     - 66.8
+     - 5.4
 
 The sign-off also measures the skew among the registers behind the ports.
-In run 8 it was 24.0 ps at SS, 15.8 ps at TT and 10.9 ps at FF, against a
+In run 14 it was 25.4 ps at SS, 15.1 ps at TT and 13.7 ps at FF, against a
 limit of 47 ps.
 
 Resets
@@ -363,11 +361,11 @@ output, so the data invert from each cell of a chain to the next.
      - Ports
    * - 5 top chains (0 to 4)
      - ``clk``
-     - 1,066 or 1,067
+     - 1,093 or 1,094
      - ``scan_in[4:0]``, ``scan_out[4:0]``
    * - 1 top chain (5)
      - ``hclk``
-     - 101
+     - 102
      - ``scan_in[5]``, ``scan_out[5]``
    * - 128 tile chains, 8 in each tile
      - ``clk``
@@ -375,9 +373,9 @@ output, so the data invert from each cell of a chain to the next.
      - ``tile_scan_in[8*t + c]``, ``tile_scan_out[8*t + c]`` for chain ``c``
        of tile ``t``
 
-The tile chain lengths come from run 2. All lengths stand in the README's
-table, from the scan check of ``make checks`` at commit ``fcbed94``, whose
-shift simulation of the routed netlists shifted through every chain.
+All lengths come from the project's scan checks in run 14's ``make
+signoff``, whose shift simulation of the final netlists shifted through
+every chain of both levels.
 
 To shift, run both clocks at 100 MHz, each from its own pin, hold ``scan_en``
 high and hold ``rst_n`` and ``hresetn`` high (released), as the shift
@@ -397,8 +395,8 @@ The shift constraints assume the following:
 - The crossings between ``clk`` and ``hclk`` bounded to 941 ps, as in the
   functional mode.
 
-Flat timing in shift mode gave +599.3 ps of setup at SS and +5.4 ps of hold
-at FF (run 8).
+Flat timing in shift mode gave +315.2 ps of setup at SS and +6.9 ps of hold
+at FF (run 14).
 
 Port budgets
 ------------
@@ -512,25 +510,25 @@ delays.
 
 The tap-loop report, with the worst tap-accumulate path of every tile
 instance at SS and the Vt mix of its cells, comes from ``make tap-loop`` in
-``build/reports/tap_loop.txt``. In run 8 every instance gave +40.4 ps.
+``build/reports/tap_loop.txt``. In run 14 every instance gave +37.0 ps into
+an accumulator and +41.8 ps between accumulators.
 
 Not handed off or not checked
 -----------------------------
 
-The block is not yet signed off as a whole. The README says why, and the open
-items stand in ``signoff/pending`` with their figures. The following were
-not checked, or only in part.
+Both levels are signed off in run 14, with nothing open in
+``signoff/pending``. The following were not checked, or only in part.
 
 - DRC ran on a sample of windows, not the whole die. On a die of this size
   the sign-off command checks a fifth of the 10 um windows, 385 of 1,922 in
-  run 9, which is its documented behaviour. The kit has no sign-off DRC
+  run 14, which is its documented behaviour. The kit has no sign-off DRC
   deck, so the command runs the open flow's deck and fails only on rules
   that stock blocks do not break.
 - Antennas were not checked, because the kit has no antenna rules (runs 6
   and 9).
 - LVS is that of the sign-off command, which traces the GDS's metal and vias
   to every pin and holds each cell's layout to its library's, without
-  extracting devices. It passed in run 9. The open flow's own LVS step is
+  extracting devices. It passed in run 14. The open flow's own LVS step is
   not used.
 - IR drop is static only. No dynamic IR drop, power-aware or current
   density analysis was run, so electromigration of the grid is unchecked.

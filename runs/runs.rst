@@ -164,3 +164,47 @@ placement. Area is the placed standard-cell area without taps and fill.
      - not ended
      - 
      - Rebuild and sign-off from a clean checkout
+   * - 13
+     - ``eq_tile``
+     - ``10b74dd``
+     - Clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS, and release SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Release 1.0
+   * - 13
+     - ``eq_top``
+     - ``10b74dd``
+     - Clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS; the project's floorplan check failed (one logic cell in a channel)
+     - +30.5
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 4,794
+     - Release 1.0
+   * - 14
+     - ``eq_tile``
+     - ``8386c70``
+     - Release run: clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS, release SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Release 1.0
+   * - 14
+     - ``eq_top``
+     - ``8386c70``
+     - Release run: clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS, every project check passed, release SIGNOFF PASS, 30 checks
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - Release 1.0

@@ -13,16 +13,16 @@ eq_tile,synth_cells,28165
 eq_tile,timed_endpoints,15744
 eq_tile,wire_length_um,186585
 eq_top,bench_gbaud_per_pol,17
-eq_top,cell_area_um2,4655.26
+eq_top,cell_area_um2,4525.57
 eq_top,core_area_um2,188817
 eq_top,die_area_um2,190814
 eq_top,excepted_endpoints,332
 eq_top,exceptions,7
-eq_top,hold_slack_ns,0.001418
+eq_top,hold_slack_ns,0.009438
 eq_top,max_delays_ns,0.941
 eq_top,period_ns,0.941
-eq_top,power_mw,77.2547
-eq_top,setup_slack_ns,0.03161
-eq_top,synth_cells,17107
-eq_top,timed_endpoints,26632
-eq_top,wire_length_um,575840
+eq_top,power_mw,90.5311
+eq_top,setup_slack_ns,0.034349
+eq_top,synth_cells,17087
+eq_top,timed_endpoints,26636
+eq_top,wire_length_um,565162
