@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Self-test of the floorplan, scan, Vt and reset checks
+# Self-test of the floorplan, scan, Vt and reset checks, and of the hand-off SDC writer
 
 import argparse
 import os
@@ -387,6 +387,59 @@ def design_tests(test, arguments):
                  "sym_valid unknown")
 
 
+def handoff_sdc_tests(test):
+    """The hand-off SDC writer on the tile's own constraints, and on broken copies."""
+    writer = ["tclsh", "flow/common/handoff_sdc.tcl"]
+    arrivals = test.write("arrivals_ss.txt",
+                          "level eq_tile mode func corner SS netlist tile.v parasitics tile.spef "
+                          "clocks {clk {pin u_reg/CLK early 250.125 late 262.5}}\n")
+
+    def write_sdc(mode_sdc, name):
+        out = os.path.join(test.out, name)
+        result = subprocess.run(writer + [mode_sdc, out, arrivals], stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=60)
+        with open(os.path.join(test.out, "handoff_sdc_" + name + ".log"), "w") as handle:
+            handle.write(result.stdout)
+        return result.returncode, result.stdout, out
+
+    # The tile's functional constraints: plain SDC, with the arrival in each budget
+    status, output, out = write_sdc("constraints/eq_tile_func.sdc", "good.sdc")
+    text = open(out).read() if status == 0 and os.path.exists(out) else ""
+    budget = 0.4 * 941
+    expected = [f"set_input_delay -clock clk -max {budget + 262.5:.3f} ",
+                "set_input_delay -clock clk -min 250.125 ",
+                f"set_output_delay -clock clk -max {budget - 262.5:.3f} ",
+                "set_output_delay -clock clk -min -250.125 "]
+    missing = [line for line in expected if line not in text]
+    tcl_left = [line for line in text.splitlines()
+                if line and not line.startswith("#") and ("$" in line or line.split()[0] in ("set", "if", "source"))]
+    test.record(status == 0 and not missing and not tcl_left,
+                "handoff_sdc: writes the tile's constraints as plain SDC with the arrivals",
+                f"handoff_sdc: exit {status}, missing {missing}, Tcl left {tcl_left[:2]}", output)
+
+    # Broken mode files
+    broken = {
+        "sources a script that the hand-off cannot carry":
+            ("set period 941\nset scan_enable 0\nsource checks/helpers.tcl\nsource constraints/eq_tile_common.sdc\n",
+             "which the hand-off cannot carry"),
+        "budgets that do not count from the mean arrival":
+            ("set period 941\nset scan_enable 0\nsource /opt/signoff/sdc.tcl\n"
+             "create_clock -name clk -period $period [get_ports clk]\n"
+             "set_input_delay -clock clk -max 376 [get_ports samp_*]\n",
+             "no port budget"),
+        "an unknown command":
+            ("set period 941\nset scan_enable 0\nset_input_delays 5 [get_ports clk]\n"
+             "source constraints/eq_tile_common.sdc\n", "unknown command"),
+    }
+    for index, (label, (mode_text, says)) in enumerate(broken.items()):
+        mode_sdc = test.write(f"handoff_bad_{index}.sdc", mode_text)
+        status, output, out = write_sdc(mode_sdc, f"bad_{index}.sdc")
+        test.record(status == 1 and says in output and not os.path.exists(out),
+                    f"handoff_sdc: fails on a mode file with {label} ({says})",
+                    f"handoff_sdc: exit {status} on a mode file with {label}, '{says}' "
+                    f"{'found' if says in output else 'not found'}", output)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Show that each check fails on a broken input")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
@@ -405,6 +458,7 @@ def main():
     if arguments.samples:
         print("selftest: small layouts written by the self-test", flush=True)
         sample_tests(test, arguments.lef)
+        handoff_sdc_tests(test)
     if arguments.tile_def or arguments.top_netlist or arguments.simulator:
         print("selftest: copies of the design's own files", flush=True)
         design_tests(test, arguments)

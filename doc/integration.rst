@@ -467,9 +467,15 @@ Hand-off views
 ``make handoff`` collects the views of both levels in ``build/handoff/`` and
 lists every file in ``build/handoff/MANIFEST``, with its size, SHA-256 and
 the make target and script that made it, under the commit that it was built
-from. Before it copies each mode's constraints, it reads them in OpenSTA on
-the final netlist and parasitics, and requires the project's own slack, setup
-at SS and hold at FF, to within 0.05 ps.
+from. Before it copies the constraints of a mode and corner, it reads them
+in OpenSTA on the final netlist and parasitics at that corner, with nothing
+set beforehand, and requires the project's own setup and hold slack at every
+port to within 0.05 ps. ``make handoff-alone`` then reads each hand-off SDC
+in a fresh OpenSTA session with only the hand-off's timing view of its level
+at its corner and the kit's cells (which the driving cells name), requires
+that it holds nothing but SDC commands and comments and reads without a
+warning, and, for the block's functional files at SS and FF, that it gives
+the port slacks of ``make views-check`` to within 0.05 ps.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +495,14 @@ at SS and hold at FF, to within 0.05 ps.
    * - ``eq_top.spef``
      - Flat timing, with ``eq_top.v``. Read ``eq_tile.spef`` for each tile
        instance.
-   * - ``eq_top_func.sdc``, ``eq_top_shift.sdc``
-     - The block's constraints, one file a mode
+   * - ``eq_top_func_ss.sdc``, ``eq_top_func_tt.sdc``, ``eq_top_func_ff.sdc``
+     - The block's functional constraints at SS, TT and FF. Read each with
+       the Liberty view of its corner (``eq_top_ss.lib`` with
+       ``eq_top_func_ss.sdc``), or with ``eq_top.v`` and the SPEF timed at
+       that corner.
+   * - ``eq_top_shift_ss.sdc``, ``eq_top_shift_tt.sdc``, ``eq_top_shift_ff.sdc``
+     - The block's scan shift constraints at each corner, for the netlist
+       with its parasitics (the Liberty views are of the functional mode)
    * - ``eq_tile.*``
      - The same views of the tile, which you need with the block's netlist
        and parasitics for flat timing and gate-level simulation
@@ -503,10 +515,46 @@ the driver into each arc. For the shift mode, or to see inside the block,
 time the netlists with their parasitics instead. The SPEF comes from one
 extraction with the kit's rules, and serves every corner.
 
-The hand-off constraints stand alone. The project's shared file is written
-into each, and the clock arrivals that its budgets count from are resolved
-to numbers, those of SS in the maximum delays and those of FF in the minimum
-delays.
+The hand-off constraints stand alone: each is plain SDC for one level, mode
+and corner, with no variable, expression, ``source``, procedure or condition,
+and a timer reads it with nothing set. The project's constraints of the mode
+and their shared file are run by ``flow/common/handoff_sdc.tcl``, which writes
+out every command with its values resolved, keeps the files' comments (the
+reason for each timing exception among them), and turns the budgets that
+count from the mean clock arrival at the registers into plain input and
+output delays: the arrival of that corner, measured on the level's final
+netlist and parasitics with propagated clocks, is added to each input delay
+and taken off each output delay, the late arrival for ``-max`` and the early
+one for ``-min``. The arrivals differ by corner, so each corner has its own
+file. Each file ends with ``set_propagated_clock [all_clocks]``, since the
+arrivals are those of the built tree.
+
+.. list-table:: Hand-off SDC by corner and view
+   :header-rows: 1
+
+   * - Corner
+     - Functional mode
+     - Shift mode
+     - Views to read with it
+   * - SS (0.63 V, 100 C)
+     - ``LEVEL_func_ss.sdc``
+     - ``LEVEL_shift_ss.sdc``
+     - ``LEVEL_ss.lib``, or ``LEVEL.v`` with ``LEVEL.spef``, and the kit's SS
+       cells
+   * - TT
+     - ``LEVEL_func_tt.sdc``
+     - ``LEVEL_shift_tt.sdc``
+     - ``LEVEL_tt.lib``, or ``LEVEL.v`` with ``LEVEL.spef``, and the kit's TT
+       cells
+   * - FF
+     - ``LEVEL_func_ff.sdc``
+     - ``LEVEL_shift_ff.sdc``
+     - ``LEVEL_ff.lib``, or ``LEVEL.v`` with ``LEVEL.spef``, and the kit's FF
+       cells
+
+``LEVEL`` is ``eq_top`` or ``eq_tile``; the block's netlist also needs the
+tile's view of the same corner. The shift files go with the netlist and
+SPEF, since the Liberty views model the functional mode.
 
 The tap-loop report, with the worst tap-accumulate path of every tile
 instance at SS and the Vt mix of its cells, comes from ``make tap-loop`` in

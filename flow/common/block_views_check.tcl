@@ -75,7 +75,6 @@ if {$step eq "flat"} {
     read_verilog $::env(FLAT_TILE_NETLIST)
     read_verilog $::env(FLAT_TOP_NETLIST)
     link_design eq_top
-    set ::timing_corner $corner
     read_sdc $::env(VIEWS_CHECK_SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(FLAT_TOP_SPEF)
@@ -128,7 +127,6 @@ read_verilog $wrapper_file
 link_design eq_top_wrapper
 # The view holds the block's clock tree delays, which the timer adds only to
 # a propagated clock.
-set ::timing_corner $corner
 read_sdc $::env(VIEWS_CHECK_SDC)
 set_propagated_clock [all_clocks]
 set slacks [port_slacks]

@@ -45,12 +45,16 @@ link_design $level
 read_spef $parasitics
 
 # Read the constraints, keeping every message
-# The project's constraints measure their budgets behind the built tree, and
-# the hand-off's take the arrivals of the corner in timing_corner. The
-# parasitics are read again after them, because a port load that is set after
-# the parasitics is timed wrongly until they are.
-set ::clock_tree_built 1
-set ::timing_corner $corner
+# The project's constraints measure their budgets behind the built tree, so
+# the session says that it is built. The hand-off's are plain SDC with the
+# corner's arrivals as numbers: they are read with nothing set, and set
+# propagated clocks themselves. The parasitics are read again after the
+# constraints, because a port load that is set after the parasitics is timed
+# wrongly until they are.
+set handoff [info exists ::env(CHECK_REFERENCE)]
+if {!$handoff} {
+    set ::clock_tree_built 1
+}
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
 set messages [sta::redirect_string_end]
@@ -62,7 +66,9 @@ set warnings [regexp -all -line {^(Warning|Error)} $messages]
 if {$warnings} {
     fail "$sdc gave $warnings warnings or errors"
 }
-set_propagated_clock [all_clocks]
+if {!$handoff} {
+    set_propagated_clock [all_clocks]
+}
 read_spef $parasitics
 
 # Measure the clock arrivals that the budgets count from
