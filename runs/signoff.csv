@@ -1,5 +1,5 @@
 name,figure,value
-eq_tile,bench_gbaud_per_pol,17
+eq_tile,bench_gbaud_per_pol,17.003
 eq_tile,cell_area_um2,4682.35
 eq_tile,core_area_um2,7457.67
 eq_tile,die_area_um2,7873.26
@@ -12,7 +12,7 @@ eq_tile,setup_slack_ns,0.037114
 eq_tile,synth_cells,28165
 eq_tile,timed_endpoints,15744
 eq_tile,wire_length_um,186585
-eq_top,bench_gbaud_per_pol,17
+eq_top,bench_gbaud_per_pol,17.003
 eq_top,cell_area_um2,4525.57
 eq_top,core_area_um2,188817
 eq_top,die_area_um2,190814
