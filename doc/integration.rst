@@ -175,11 +175,11 @@ counts each tile at the 5.13 mW that the tile draws in its own run.
      -
      -
 
-The README's table gives the figures of run 14, the release run. By budget
+The README's table gives the figures of run 15, the release run of 1.0.1. By budget
 none of the 3% is left to your grid, because the two shares use all of it,
 counted from the bumps. Your grid's drop from the supply to the bumps must
 therefore come out of the chip's own budget. The measured drops add up to
-1.60% at most, on VDD, so about 1.4% of the 3% was unused in run 14. If you count
+1.60% at most, on VDD, so about 1.4% of the 3% was unused in run 15. If you count
 your grid against the block's limit, it can take no more than that.
 
 Clocks
@@ -221,7 +221,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. Take the block's mean insertion delay as
 the latency of its clock pin when you balance your tree, so that the
 neighbours' registers and the block's see the same edge. The table gives the
-insertion delay of run 14, the release run, from ``make clock-report``, which
+insertion delay of run 15, the release run of 1.0.1, from ``make clock-report``, which
 times the routed block flat in the functional mode, on the extracted wires of
 both levels with the 5% derates. Insertion runs from the clock pin to the
 clock pin of every register, those inside the 16 tiles included. Earliest is
@@ -275,7 +275,7 @@ analysis, and skew the spread of the late arrivals.
      - 5.4
 
 The sign-off also measures the skew among the registers behind the ports.
-In run 14 it was 25.4 ps at SS, 15.1 ps at TT and 13.7 ps at FF, against a
+In run 15 it was 25.4 ps at SS, 15.1 ps at TT and 13.7 ps at FF, against a
 limit of 47 ps.
 
 Resets
@@ -373,7 +373,7 @@ output, so the data invert from each cell of a chain to the next.
      - ``tile_scan_in[8*t + c]``, ``tile_scan_out[8*t + c]`` for chain ``c``
        of tile ``t``
 
-All lengths come from the project's scan checks in run 14's ``make
+All lengths come from the project's scan checks in run 15's ``make
 signoff``, whose shift simulation of the final netlists shifted through
 every chain of both levels.
 
@@ -396,7 +396,7 @@ The shift constraints assume the following:
   functional mode.
 
 Flat timing in shift mode gave +315.2 ps of setup at SS and +6.9 ps of hold
-at FF (run 14).
+at FF (run 15).
 
 Port budgets
 ------------
@@ -558,25 +558,27 @@ SPEF, since the Liberty views model the functional mode.
 
 The tap-loop report, with the worst tap-accumulate path of every tile
 instance at SS and the Vt mix of its cells, comes from ``make tap-loop`` in
-``build/reports/tap_loop.txt``. In run 14 every instance gave +37.0 ps into
+``build/reports/tap_loop.txt``. In run 15 every instance gave +37.0 ps into
 an accumulator and +41.8 ps between accumulators.
 
 Not handed off or not checked
 -----------------------------
 
-Both levels are signed off in run 14, with nothing open in
+Both levels are signed off in run 15, with nothing open in
 ``signoff/pending``. The following were not checked, or only in part.
 
 - DRC ran on a sample of windows, not the whole die. On a die of this size
   the sign-off command checks a fifth of the 10 um windows, 385 of 1,922 in
-  run 14, which is its documented behaviour. The kit has no sign-off DRC
+  run 15, which is its documented behaviour. The kit has no sign-off DRC
   deck, so the command runs the open flow's deck and fails only on rules
-  that stock blocks do not break.
+  that stock blocks do not break. The markers of the other rules are not
+  judged: 15,348 in 11 rules at the tile and 290,903 in 16 at the block in
+  run 15.
 - Antennas were not checked, because the kit has no antenna rules (runs 6
   and 9).
 - LVS is that of the sign-off command, which traces the GDS's metal and vias
   to every pin and holds each cell's layout to its library's, without
-  extracting devices. It passed in run 14. The open flow's own LVS step is
+  extracting devices. It passed in run 15. The open flow's own LVS step is
   not used.
 - IR drop is static only. No dynamic IR drop, power-aware or current
   density analysis was run, so electromigration of the grid is unchecked.

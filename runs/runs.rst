@@ -208,3 +208,25 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,526
      - Release 1.0
+   * - 15
+     - ``eq_tile``
+     - ``6909ef0``
+     - Release run: clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS, release SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Release 1.0.1
+   * - 15
+     - ``eq_top``
+     - ``6909ef0``
+     - Release run: clean rebuild, hand-off SDC read alone, whole sign-off with ``--record``, SIGNOFF PASS, every project check passed, release SIGNOFF PASS
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - Release 1.0.1
