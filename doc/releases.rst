@@ -8,7 +8,8 @@ the release before. At a release commit, ``make``, ``make handoff`` and
 ``signoff run signoff/eq_tile.toml --release`` and
 ``signoff run signoff/eq_top.toml --release`` (each with its own ``--out``),
 give SIGNOFF PASS and the figures of the README's table for that release.
-Tags are a convenience and are not relied on: the commits below are.
+Tags are a convenience and are not relied on: the commits below are. Later
+commits that change only documents keep a release's figures.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ Tags are a convenience and are not relied on: the commits below are.
      - 14 (runs: Release 1.0)
      - First release.
    * - 1.0.1
-     - The commit that adds ``runs/16-release-1.0.1.rst``
+     - ``41cb170``
      - 15 (runs: Release 1.0.1)
      - The bench computes the throughput figure from the run's clock period;
        the hand-off SDC files are plain SDC, one for each level, mode and
@@ -46,7 +47,9 @@ between the two:
        signoff tools Makefile design.json designs .ci
 
 A tag ``v1.0`` was set on ``8386c70`` in the working copy where run 14 was
-made and did not reach the repository; use ``6f9034f``.
+made and did not reach the repository. The repository now tags ``v1.0`` on
+``6f9034f`` and ``v1.0.1`` on ``41cb170``; a copy without tags still has
+the commits, which are what count.
 
 Release 1.0.1
 -------------
@@ -54,13 +57,13 @@ Release 1.0.1
 Run 15 was made from a fresh clone of ``6909ef0``; its recorded figures were
 committed as ``235b9be``, on which both ``--release`` runs passed, and the
 release commit adds the run record (runs: Release 1.0.1) and brings the
-documents to it. Between ``6909ef0`` and the release commit only
-``runs/signoff.csv`` and documents changed; this command, with ``RELEASE``
-the release commit, prints nothing:
+documents to it: that is ``41cb170``, release 1.0.1. Between ``6909ef0``
+and ``41cb170`` only ``runs/signoff.csv`` and documents changed; this
+command prints nothing:
 
 .. code-block:: sh
 
-   git diff --stat 6909ef0 RELEASE -- rtl tb tests model constraints flow checks \
+   git diff --stat 6909ef0 41cb170 -- rtl tb tests model constraints flow checks \
        signoff tools Makefile design.json designs .ci
 
 Changes since 1.0, from ``git log 6f9034f..6909ef0``:
