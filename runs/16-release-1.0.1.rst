@@ -285,9 +285,9 @@ block sign-off), with the ``clk`` cycles that each run simulates:
      - 1.44
      - 99%
 
-Where the time goes was measured by hand on the bench of ``e0a6c17``, which
-differs from this one only in the throughput line, with the sign-off's own
-build of it:
+Where the time goes was measured by hand on the bench of ``e0a6c17`` and
+of ``d31a202``, which differ only in the throughput line, each built with the
+sign-off's own command:
 
 * Bus busy is the share of ``hclk`` cycles with a register access in flight
   or queued, counted by a copy of the bench with two counters added (not
@@ -301,14 +301,20 @@ build of it:
   the largest shares are its trigger evaluation (about 20%) and the tiles'
   logic. The bench's per-cycle string work and file reads do not show. Its
   clocked processes are compiled into the same evaluation functions, so
-  ``perf`` does not separate them; the next measurement bounds them.
+  ``perf`` does not separate them; the last measurement below does.
 * The design's model alone, in a bench of a few lines with only the two
   clocks toggling and the resets released (not committed), ran 100 us of
-  simulated time (106,270 ``clk`` cycles) in 9.6 s, about 90 us a cycle,
-  while the flow ran beside it. The eleven runs simulate 268,389 cycles:
-  about 24 s at that rate. The block's sign-off in run 15 took 26.4 s, 98 us
-  a cycle, so the bench's processes and the activity that its stimulus
-  causes add at most about a tenth to what the design's model costs idle.
+  simulated time (106,270 ``clk`` cycles) in 7.7 to 9.6 s over four runs,
+  73 to 90 us a cycle. The eleven runs simulate 268,389 cycles: 20 to 24 s
+  at that rate, against 26.4 to 35.2 s for the bench itself (the sign-offs
+  of run 15, and 35.2 s one run after another on an idle machine).
+* A copy of the bench whose output checker returns at once (not
+  committed) ran the extremes case in 11.7, 16.7, 13.6 and 12.5 s, against
+  13.6, 12.6, 15.3 and 14.3 s for the bench itself, alternating on an idle
+  machine: no difference beyond the machine's run-to-run spread of about
+  15%. The rest over the idle model is the design's own activity under the
+  stimulus (register traffic through the crossing, clock gates opening,
+  samples through the tiles), which the runs exist to cause.
 
 Shortening the runs would mean dropping register accesses, most of which
 are compared reads or the stimulus that catches mutants, so the bench keeps
