@@ -7,11 +7,27 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-TILE := $(BUILD)/eq_tile
+
+# Speed grade
+# The same design closes at two compute clock periods, which
+# constraints/grades.sdc gives: g17, release 1.0's grade at 941 ps, and g19 at
+# 842 ps. make builds g17; make GRADE=g19 builds the other grade into folders
+# of its own, named after its levels eq_tile_g19 and eq_top_g19, so that both
+# grades can stand side by side. Every stage reads the grade from GRADE.
+GRADES := g17 g19
+GRADE ?= g17
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+export GRADE
+GRADE_SUFFIX := $(if $(filter g17,$(GRADE)),,_$(GRADE))
+TILE_LEVEL := eq_tile$(GRADE_SUFFIX)
+TOP_LEVEL := eq_top$(GRADE_SUFFIX)
+TILE := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL := rtl/eq_pkg.sv rtl/clock_gate.sv rtl/config_register.sv rtl/carry_save_tree.sv \
 	rtl/tap_accum.sv rtl/tap_bank.sv rtl/fir_butterfly.sv rtl/error_unit.sv rtl/tile_input.sv \
 	rtl/delay_line.sv rtl/tile_config.sv rtl/eq_tile.sv
-TILE_SDC := $(wildcard constraints/eq_tile_*.sdc)
+TILE_SDC := $(wildcard constraints/eq_tile_*.sdc) constraints/grades.sdc
 TILE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_tile/settings.tcl \
 	tools/pnr_hook.tcl tools/tools.mk
 
@@ -26,7 +42,7 @@ all: views-eq_tile views-eq_top
 # a fresh checkout beside an earlier build/ redoes nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(TOOL_VERSIONS) $(GRADE)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
@@ -130,7 +146,7 @@ views-eq_tile: $(addprefix $(TILE)/views/,eq_tile.lef eq_tile_ss.lib eq_tile_tt.
 # Block top synthesis
 # The top's reset synchronizer needs the kit's flop with clear, which the
 # platform bars everywhere else.
-$(BUILD)/eq_top/synth.v: export ASYNC_CLEAR := 1
+$(BUILD)/$(TOP_LEVEL)/synth.v: export ASYNC_CLEAR := 1
 
 # Tile equivalence with the RTL, of the synthesized and the placed netlist
 equiv-eq_tile: $(TILE)/synth.v $(TILE)/10_placed.odb
@@ -150,7 +166,7 @@ tile-equiv: $(TILE)/8_place_global.odb
 
 # Tile constraints and taps by the sign-off command, on the placed tile
 early-eq_tile: $(TILE)/10_placed.odb
-	signoff run signoff/eq_tile.toml --early $(TILE)/10_placed.def -j $(THREADS) --out $(BUILD)/signoff/eq_tile.early
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE)/10_placed.def -j $(THREADS) --out $(BUILD)/signoff/$(TILE_LEVEL).early
 
 # Whole sign-off of the routed tile
 # Run one whole sign-off on the machine at a time: it takes most of its memory.
@@ -161,7 +177,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_THREADS := 12
 
 signoff-eq_tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
-	signoff run signoff/eq_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_tile
+	signoff run signoff/$(TILE_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TILE_LEVEL)
 
 clean-eq_tile:
 	rm -rf $(TILE)

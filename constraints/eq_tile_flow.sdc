@@ -1,6 +1,7 @@
 # Covellite-EQ tile, layout flow
 
-set period 941
+source constraints/grades.sdc
+set period $grade_period
 
 # Leave scan_en free, so that its buffer tree and the shift paths are repaired
 # along with the functional paths.

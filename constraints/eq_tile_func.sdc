@@ -1,6 +1,7 @@
 # Covellite-EQ tile, functional mode
 
-set period 941
+source constraints/grades.sdc
+set period $grade_period
 
 # Capture from the functional inputs, and let every clock gate follow its own
 # enable.

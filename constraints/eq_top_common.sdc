@@ -1,5 +1,8 @@
 # Covellite-EQ block, clocks, ports and crossings
 
+# The grade's compute period bounds the crossings and the reset
+source constraints/grades.sdc
+
 # Clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
@@ -74,8 +77,8 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[5]}]
 # synchronizer or a payload held steady while a synchronized request or
 # acknowledge is pending, so its wire and logic are bounded to one compute
 # period and the hold check, which compares unrelated edges, is dropped.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
@@ -83,5 +86,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # rst_n falls at any time and reaches only the reset synchronizer, so it has
 # no input delay. Its path is bounded to one compute period in every mode,
 # and the hold check, against an edge that it has no relation to, is dropped.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,14 +1,15 @@
 # Covellite-EQ block, layout flow
 
-set clk_period 941
+source constraints/grades.sdc
+set clk_period $grade_period
 set hclk_period 2500
 
 # Time scan_en both ways, so that repair builds its tree and pads the scan
 # paths for hold
 set scan_enable free
 
-set sample_budget 376
-set symbol_budget 376
+set sample_budget [expr {round(0.4 * $grade_period)}]
+set symbol_budget [expr {round(0.4 * $grade_period)}]
 set ahb_budget 1375
 
 source constraints/eq_top_common.sdc

@@ -8,7 +8,7 @@ set level $::env(CORRELATION_LEVEL)
 set corner [string toupper $::env(CORRELATION_CORNER)]
 set spef $::env(CORRELATION_SPEF)
 set report $::env(CORRELATION_REPORT)
-set database build/$level/final.odb
+set database build/[grade_level $level]/final.odb
 foreach file [list $database $spef] {
     if {![file exists $file]} {
         error "correlation: no file $file"

@@ -1,6 +1,7 @@
 # Flat timing of the block
 
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(GRADE_SUFFIX)
+REPORTS := $(BUILD)/reports$(GRADE_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 
@@ -37,7 +38,7 @@ $(FLAT)/eq_top_%.estimated.spef: $(TOP)/%.odb $(FLAT_SCRIPTS)
 # One session for each mode and corner
 define flat_session
 $(FLAT)/$(1)_$(2).txt: $(FLAT_LAYOUTS) $(call flat_tile_spef,$(2)) $(call flat_top_spef,$(2)) \
-		constraints/eq_top_common.sdc constraints/eq_top_$(1).sdc $(FLAT_SCRIPTS)
+		constraints/eq_top_common.sdc constraints/eq_top_$(1).sdc constraints/grades.sdc $(FLAT_SCRIPTS)
 	@mkdir -p $(FLAT)/logs
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$$@ \
 	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -66,9 +67,9 @@ flat-timing: $(FLAT_REPORTS)
 # The report always reads the final layouts of both levels with propagated
 # clocks and their extracted parasitics, whatever flat-timing is given, since
 # it is handed over with them. tap-loop fails on a negative slack.
-TAP_LOOP_REPORT := $(BUILD)/reports/tap_loop.txt
+TAP_LOOP_REPORT := $(REPORTS)/tap_loop.txt
 
-$(TAP_LOOP_REPORT): $(TILE)/final.odb $(TOP)/final.odb constraints/eq_top_common.sdc constraints/eq_top_func.sdc \
+$(TAP_LOOP_REPORT): $(TILE)/final.odb $(TOP)/final.odb constraints/eq_top_common.sdc constraints/eq_top_func.sdc constraints/grades.sdc \
 		flow/common/tap_loop_report.tcl $(FLAT_SCRIPTS)
 	@mkdir -p $(FLAT)/logs
 	FLAT_CLOCKS=propagated TAP_LOOP_REPORT=$@ \
@@ -83,10 +84,10 @@ tap-loop: $(TAP_LOOP_REPORT)
 
 # Clock arrival at the registers of the block at each corner, on the final
 # layouts, for the integration notes and the hand-off
-CLOCK_REPORTS := $(foreach corner,ss tt ff,$(BUILD)/reports/clocks_$(corner).txt)
+CLOCK_REPORTS := $(foreach corner,ss tt ff,$(REPORTS)/clocks_$(corner).txt)
 
-$(BUILD)/reports/clocks_%.txt: $(TILE)/final.odb $(TOP)/final.odb constraints/eq_top_common.sdc \
-		constraints/eq_top_func.sdc flow/common/clock_report.tcl $(FLAT_SCRIPTS)
+$(REPORTS)/clocks_%.txt: $(TILE)/final.odb $(TOP)/final.odb constraints/eq_top_common.sdc \
+		constraints/eq_top_func.sdc constraints/grades.sdc flow/common/clock_report.tcl $(FLAT_SCRIPTS)
 	@mkdir -p $(FLAT)/logs $(@D)
 	CLOCK_CORNER=$* CLOCK_REPORT=$@ FLAT_CLOCKS=propagated \
 	    FLAT_TILE_NETLIST=$(TILE)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
@@ -96,3 +97,26 @@ $(BUILD)/reports/clocks_%.txt: $(TILE)/final.odb $(TOP)/final.odb constraints/eq
 .PHONY: clock-report
 clock-report: $(CLOCK_REPORTS)
 	@cat $^
+
+# Timing gap by path class at the grade's period: setup at SS and hold at FF,
+# on the final layouts of this grade or, as in make GRADE=g19 grade-gap
+# GAP_LAYOUTS=g17, on those of another grade, with propagated clocks and
+# extracted parasitics
+GAP_LAYOUTS ?= $(GRADE)
+GAP_SUFFIX := $(if $(filter g17,$(GAP_LAYOUTS)),,_$(GAP_LAYOUTS))
+GAP_TILE := $(BUILD)/eq_tile$(GAP_SUFFIX)
+GAP_TOP := $(BUILD)/eq_top$(GAP_SUFFIX)
+GAP_REPORTS := $(foreach corner,ss ff,$(REPORTS)/gap_$(GAP_LAYOUTS)_$(corner).txt)
+
+$(REPORTS)/gap_$(GAP_LAYOUTS)_%.txt: $(GAP_TILE)/final.odb $(GAP_TOP)/final.odb constraints/eq_top_common.sdc \
+		constraints/eq_top_func.sdc constraints/grades.sdc flow/common/grade_gap.tcl $(FLAT_SCRIPTS)
+	@mkdir -p $(FLAT)/logs $(@D)
+	GAP_CORNER=$* GAP_REPORT=$@.new FLAT_CLOCKS=propagated \
+	    FLAT_TILE_NETLIST=$(GAP_TILE)/final.v FLAT_TOP_NETLIST=$(GAP_TOP)/final.v \
+	    FLAT_TILE_SPEF=$(GAP_TILE)/final.spef FLAT_TOP_SPEF=$(GAP_TOP)/final.spef \
+	    $(PLACE_ROUTE) flow/common/grade_gap.tcl 2>&1 | tee $(FLAT)/logs/gap_$(GAP_LAYOUTS)_$*.log
+	@mv $@.new $@
+
+.PHONY: grade-gap
+grade-gap: $(GAP_REPORTS)
+	@for report in $^; do sed -n '1,/^tile, other/p' $$report; echo; done

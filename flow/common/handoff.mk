@@ -1,7 +1,9 @@
 # Hand-off to chip integration
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+# Each grade hands off from a folder of its own
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_WORK := $(BUILD)/handoff_work$(GRADE_SUFFIX)
+GRADE_PERIOD := $(shell echo 'set env(GRADE) $(GRADE); source constraints/grades.sdc; puts $$grade_period' | tclsh)
 VIEWS_CHECK := $(HANDOFF_WORK)/views_check
 HANDOFF_LEVELS := eq_tile eq_top
 HANDOFF_MODES := func shift
@@ -15,11 +17,11 @@ STA := sta -no_init -no_splash -threads $(THREADS) -exit
 # of every port and the clock arrivals that the budgets count from.
 define handoff_project
 $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).project $(HANDOFF_WORK)/arrivals/$(1)_$(2)_$(3).txt &: \
-		$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef constraints/$(1)_common.sdc constraints/$(1)_$(2).sdc \
-		flow/common/handoff_sdc_check.tcl flow/common/handoff_arrival.tcl
+		$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).v $(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).spef constraints/$(1)_common.sdc constraints/$(1)_$(2).sdc \
+		constraints/grades.sdc flow/common/handoff_sdc_check.tcl flow/common/handoff_arrival.tcl
 	@mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/logs
 	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=constraints/$(1)_$(2).sdc \
-	    CHECK_NETLIST=$(BUILD)/$(1)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)/views/$(1).spef \
+	    CHECK_NETLIST=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).spef \
 	    CHECK_FIGURES=$(HANDOFF_WORK)/check/$(1)_$(2)_$(3).project CHECK_ARRIVALS=$(HANDOFF_WORK)/arrivals/$(1)_$(2)_$(3).txt \
 	    $(STA) flow/common/handoff_sdc_check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1)_$(2)_$(3)_project.log
 endef
@@ -28,7 +30,7 @@ endef
 # arrivals that the budgets count from as numbers
 define handoff_sdc
 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/arrivals/$(1)_$(2)_$(3).txt constraints/$(1)_common.sdc \
-		constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl
+		constraints/$(1)_$(2).sdc constraints/grades.sdc flow/common/handoff_sdc.tcl
 	tclsh flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc $$@ $$<
 endef
 
@@ -39,7 +41,7 @@ define handoff_check
 $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).handoff: $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).project \
 		$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc flow/common/handoff_sdc_check.tcl
 	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc \
-	    CHECK_NETLIST=$(BUILD)/$(1)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)/views/$(1).spef \
+	    CHECK_NETLIST=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).spef \
 	    CHECK_FIGURES=$$@ CHECK_REFERENCE=$$< \
 	    $(STA) flow/common/handoff_sdc_check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1)_$(2)_$(3)_handoff.log
 endef
@@ -83,7 +85,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_made_by,$(level)))\
 
 # Copy each view as its level's view stage wrote it, and each checked SDC
 define handoff_copy
-$(HANDOFF)/$(1)%: $(BUILD)/$(1)/views/$(1)%
+$(HANDOFF)/$(1)%: $(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1)%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -99,7 +101,7 @@ HANDOFF_REPORTS := tap_loop.txt clocks_ss.txt clocks_tt.txt clocks_ff.txt
 handoff_made_by_tap_loop.txt := tap-loop, flow/common/tap_loop_report.tcl
 $(foreach corner,ss tt ff,$(eval handoff_made_by_clocks_$(corner).txt := clock-report, flow/common/clock_report.tcl))
 
-$(HANDOFF)/%.txt: $(BUILD)/reports/%.txt
+$(HANDOFF)/%.txt: $(REPORTS)/%.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -115,6 +117,7 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_REPORTS)
 	state=clean; if [ -n "$$(git status --porcelain)" ]; then state=modified; fi; \
 	{ echo "Covellite-EQ hand-off"; \
 	  echo "Commit $$commit, working tree $$state"; \
+	  echo "Speed grade $(GRADE): compute clock clk at $(GRADE_PERIOD) ps"; \
 	  echo "Each SDC file is plain SDC for one level, mode and corner (LEVEL_MODE_CORNER.sdc), and gives"; \
 	  echo "the project's slack at every port with that corner's view (LEVEL_CORNER.lib), or with the"; \
 	  echo "netlist and SPEF timed at that corner. Read it with nothing set; it sets propagated clocks."; \
@@ -190,7 +193,7 @@ VIEWS_CHECK_FLAT_FILES := $(TILE)/views/eq_tile.spef $(TOP)/views/eq_top.spef fl
 
 define views_check
 $(VIEWS_CHECK)/project_$(1).txt $(VIEWS_CHECK)/arrivals_$(1).txt &: $(VIEWS_CHECK_FLAT_FILES) \
-		constraints/eq_top_common.sdc constraints/eq_top_func.sdc flow/common/handoff_arrival.tcl
+		constraints/eq_top_common.sdc constraints/eq_top_func.sdc constraints/grades.sdc flow/common/handoff_arrival.tcl
 	@mkdir -p $(VIEWS_CHECK)
 	VIEWS_CHECK_STEP=arrivals VIEWS_CHECK_CORNER=$(1) VIEWS_CHECK_FIGURES=$(VIEWS_CHECK)/project_$(1).txt \
 	    VIEWS_CHECK_ARRIVALS=$(VIEWS_CHECK)/arrivals_$(1).txt $(VIEWS_CHECK_FLAT_INPUTS) \

@@ -23,7 +23,7 @@ set netlist $::env(CHECK_NETLIST)
 set parasitics $::env(CHECK_PARASITICS)
 set libraries [corner_libs $corner $flavours]
 if {$level eq "eq_top"} {
-    set tile_views build/eq_top/tile_views
+    set tile_views build/[grade_level eq_top]/tile_views
     if {[info exists ::env(EQ_TILE_VIEWS)]} {
         set tile_views $::env(EQ_TILE_VIEWS)
     }

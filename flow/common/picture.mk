@@ -7,20 +7,20 @@
 # it, so that the tile names stay legible.
 TILE_PICTURE_WIDTH ?= 480
 TOP_PICTURE_WIDTH ?= 960
-PICTURES := $(BUILD)/pictures
+PICTURES := $(BUILD)/pictures$(GRADE_SUFFIX)
 PICTURE_SCRIPTS := flow/common/picture.tcl flow/common/platform.tcl
 PICTURE_DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 
 .PHONY: pictures
 
-doc/images/eq_tile.png: $(TILE)/final.odb $(PICTURE_SCRIPTS)
+doc/images/$(TILE_LEVEL).png: $(TILE)/final.odb $(PICTURE_SCRIPTS)
 	@mkdir -p $(PICTURES)/logs
 	PICTURE_DEF=$(TILE)/final.def PICTURE_WIDTH=$(TILE_PICTURE_WIDTH) PICTURE_PNG=$@ \
-	    $(PICTURE_DRAW) 2>&1 | tee $(PICTURES)/logs/eq_tile.log
+	    $(PICTURE_DRAW) 2>&1 | tee $(PICTURES)/logs/$(TILE_LEVEL).log
 
-doc/images/eq_top.png: $(TOP)/final.odb $(TILE_VIEWS)/eq_tile.lef $(PICTURE_SCRIPTS)
+doc/images/$(TOP_LEVEL).png: $(TOP)/final.odb $(TILE_VIEWS)/eq_tile.lef $(PICTURE_SCRIPTS)
 	@mkdir -p $(PICTURES)/logs
 	PICTURE_DEF=$(TOP)/final.def PICTURE_MACRO_LEF=$(TILE_VIEWS)/eq_tile.lef PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) \
-	    PICTURE_PNG=$@ $(PICTURE_DRAW) 2>&1 | tee $(PICTURES)/logs/eq_top.log
+	    PICTURE_PNG=$@ $(PICTURE_DRAW) 2>&1 | tee $(PICTURES)/logs/$(TOP_LEVEL).log
 
-pictures: doc/images/eq_tile.png doc/images/eq_top.png
+pictures: doc/images/$(TILE_LEVEL).png doc/images/$(TOP_LEVEL).png

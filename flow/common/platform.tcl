@@ -1,5 +1,13 @@
 # ASAP7 views and cell choices
 
+# Speed grade of the build, as make exports it (constraints/grades.sdc gives
+# its period), and the folder under build/ in which a design builds at it:
+# g17 in the design's own name, another grade with the grade appended
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "g17"}]
+proc grade_level {design} {
+    return [expr {$::grade eq "g17" ? $design : "${design}_$::grade"}]
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 

@@ -33,13 +33,13 @@ set synth_area [cell_area]
 set area [expr {$synth_area + $scan_growth}]
 puts [format "floorplan: %.1f um2 of cells and %.1f um2 of scan growth on %d flops" $synth_area $scan_growth $flops]
 
-# Size the core
-# The width is rounded down to whole sites, so that the core never holds
-# more than the area that the utilization gives.
+# The core of the released outline, in whole sites and rows
 set site_width 0.054
-set core_area [expr {$area / $utilization}]
-set core_height [expr {max(1, round(sqrt($core_area * $aspect_ratio) / $height_step)) * $height_step}]
-set core_width [expr {floor($core_area / $core_height / $site_width) * $site_width}]
+foreach {size step} [list $core_width $site_width $core_height $height_step] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: the core's $size um is not a whole number of $step um steps"
+    }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \

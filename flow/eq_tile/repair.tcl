@@ -19,12 +19,33 @@ proc driver {net} {
     }
     return ""
 }
+# Buffers that timing-driven placement put between the last flop of a chain
+# and its port buffer, which would keep the flop from driving it
+proc buffers_behind {buffer} {
+    set found {}
+    set inst [driver [[$buffer findITerm A] getNet]]
+    while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+        set inst [driver [[$inst findITerm A] getNet]]
+    }
+    return $found
+}
+
 set block [ord::get_db_block]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port "scan_out\[$chain\]"
     set buffer [driver [[$block findBTerm $port] getNet]]
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
         error "repair: $port has no port buffer"
+    }
+    set between [buffers_behind $buffer]
+    if {[llength $between]} {
+        puts "repair: $port: taking out [llength $between] buffers before its port buffer: $between"
+        remove_buffers {*}$between
+        set buffer [driver [[$block findBTerm $port] getNet]]
+        if {[llength [buffers_behind $buffer]]} {
+            error "repair: buffers stay between the last flop of $port and its port buffer"
+        }
     }
     set flop [driver [[$buffer findITerm A] getNet]]
     if {$flop eq "" || [$flop findITerm SI] eq "NULL"} {

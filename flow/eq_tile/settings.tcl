@@ -5,18 +5,20 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 
 set design eq_tile
-set build_dir build/eq_tile
+set build_dir build/[grade_level eq_tile]
 set flow_sdc constraints/eq_tile_flow.sdc
 
 # Threads, as the make rule pins them for the stage
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Floorplan
-# The core holds the synthesized cells and the growth of the scan swap at
-# this utilization. Its height is a whole number of 5.4 um steps (20 rows),
-# and the width then sets the utilization.
-set utilization 0.58
-set aspect_ratio 2.4
+# The outline was set at RTL freeze: a core that holds the synthesized cells
+# and the growth of the scan swap at 58% utilization, with a height of whole
+# 5.4 um steps and an aspect of about 2.4, which gave 55.242 x 135.000 um.
+# Every speed grade keeps that outline, so that the grades are drop-in
+# replacements; the floorplan reports each grade's own utilization in it.
+set core_width 55.242
+set core_height 135.000
 set core_margin 1.08
 set height_step 5.4
 set tap_distance 25

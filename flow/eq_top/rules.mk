@@ -1,11 +1,11 @@
 # Block top build
 
-TOP := $(BUILD)/eq_top
+TOP := $(BUILD)/$(TOP_LEVEL)
 TOP_OWN_RTL := rtl/eq_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ahb_slave.sv \
 	rtl/cfg_crossing.sv rtl/reply_group.sv rtl/global_config.sv rtl/sample_port.sv rtl/tile_link.sv rtl/symbol_port.sv \
 	rtl/eq_top.sv
 TOP_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_OWN_RTL))
-TOP_SDC := $(wildcard constraints/eq_top_*.sdc)
+TOP_SDC := $(wildcard constraints/eq_top_*.sdc) constraints/grades.sdc
 
 # Tile views that the top is built on
 # They are copied from the routed tile's views, or from the folder that make
@@ -133,16 +133,16 @@ top-place-ci: $(TOP)/7_place_global.odb
 
 # Top constraints and taps by the sign-off command, on the placed top
 early-eq_top: $(TOP)/9_placed.odb tile-views-eq_top
-	signoff run signoff/eq_top.toml --early $(TOP)/9_placed.def -j $(THREADS) --out $(BUILD)/signoff/eq_top.early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/9_placed.def -j $(THREADS) --out $(BUILD)/signoff/$(TOP_LEVEL).early
 
 # Whole sign-off of the routed top, after the tile's own
 # Run one whole sign-off on the machine at a time: it takes most of its memory.
 signoff-eq_top: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds tile-views-eq_top
-	signoff run signoff/eq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/eq_top
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(TOP_LEVEL)
 
 # Slack and limits alone, between layouts
 signoff-slack-eq_top: $(TOP)/final.odb tile-views-eq_top
-	signoff run signoff/eq_top.toml --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff/eq_top.slack
+	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff/$(TOP_LEVEL).slack
 
 clean-eq_top:
 	rm -rf $(TOP)

@@ -5,7 +5,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 
 set design eq_top
-set build_dir build/eq_top
+set build_dir build/[grade_level eq_top]
 set flow_sdc constraints/eq_top_flow.sdc
 
 # Threads, as the make rule pins them for the stage
@@ -16,7 +16,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # the routed tile into the top's build folder. A different folder can be
 # named in EQ_TILE_VIEWS.
 set tile_cell eq_tile
-set tile_views build/eq_top/tile_views
+set tile_views $build_dir/tile_views
 if {[info exists ::env(EQ_TILE_VIEWS)]} {
     set tile_views $::env(EQ_TILE_VIEWS)
 }
