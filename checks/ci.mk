@@ -11,25 +11,29 @@ KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef)
 
 # Layouts, netlists and settings that the checks read
-TILE_SWAPPED_DEF := build/eq_tile/5_scan_swap.def
-TILE_PLACED_DEF := build/eq_tile/8_place_global.def
-TILE_FINAL_DEF := build/eq_tile/final.def
-TILE_FINAL_NETLIST := build/eq_tile/final.v
-TILE_ABSTRACT := build/eq_tile/views/eq_tile.lef
+TILE_SWAPPED_DEF := $(TILE)/5_scan_swap.def
+TILE_PLACED_DEF := $(TILE)/8_place_global.def
+TILE_FINAL_DEF := $(TILE)/final.def
+TILE_FINAL_NETLIST := $(TILE)/final.v
+TILE_ABSTRACT := $(TILE)/views/eq_tile.lef
 TILE_SETTINGS := $(wildcard flow/common/*.tcl flow/eq_tile/*.tcl)
-TOP_NETLIST := build/eq_top/synth.v
-TOP_FINAL_DEF := build/eq_top/final.def
-TOP_FINAL_NETLIST := build/eq_top/final.v
+TOP_NETLIST := $(TOP)/synth.v
+TOP_FINAL_DEF := $(TOP)/final.def
+TOP_FINAL_NETLIST := $(TOP)/final.v
 TOP_SETTINGS := $(wildcard flow/common/*.tcl flow/eq_top/*.tcl)
 
 # Options of the checks, from the specification's scan and floorplan plans
+# Every grade keeps the tile's released outline; the grade that sized it at
+# 58% utilization is held to that plan, and another reports its own.
+TILE_OUTLINE := --outline 57.402 137.160 $(if $(GRADE_SUFFIX),--kept-outline)
 TILE_SCAN := --level eq_tile --chains clk:0-7
 TOP_SCAN := --level eq_top --chains clk:0-4,hclk:5 --shortest hclk \
 	--unscanned '^u_reset_sync[./]' --synchronizer '^(.*)[./](first|second)_stage' \
 	--hard-chains eq_tile 8
 
 CI_STEPS := bench-tile bench-top bench-gates tile-place tile-equiv tile-early top-synth top-early \
-	vt-tile vt-top floorplan-tile scan-tile reset-xcheck selftest selftest-tile selftest-top
+	vt-tile vt-top floorplan-tile scan-tile reset-xcheck selftest selftest-tile selftest-top \
+	tile-place-g19 tile-early-g19 top-synth-g19 top-early-g19
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) checks bench-gates
 
@@ -85,6 +89,22 @@ ci-top-synth: ci-tile-equiv
 ci-top-early: ci-top-synth
 	@$(CI_STEP) top-early --after top-synth -- signoff run signoff/eq_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out $(CI_DIR)/top-early
 
+# The 19 GBd grade's constraints and taps, on its own layouts in folders of
+# their own, which the steps of g17 do not touch
+ci-tile-place-g19:
+	@$(CI_STEP) tile-place-g19 -- $(MAKE) --no-print-directory GRADE=g19 tile-place-ci
+
+ci-tile-early-g19: ci-tile-place-g19
+	@$(CI_STEP) tile-early-g19 --after tile-place-g19 -- signoff run signoff/eq_tile_g19.toml --early $(BUILD)/eq_tile_g19/8_place_global.def \
+	    -j $(THREADS) --out $(CI_DIR)/tile-early-g19
+
+ci-top-synth-g19: ci-tile-place-g19
+	@$(CI_STEP) top-synth-g19 --after tile-place-g19 -- $(MAKE) --no-print-directory GRADE=g19 top-synth views-eq_tile
+
+ci-top-early-g19: ci-top-synth-g19
+	@$(CI_STEP) top-early-g19 --after top-synth-g19 -- signoff run signoff/eq_top_g19.toml --early $(BUILD)/eq_top_g19/synth.v \
+	    -j $(THREADS) --out $(CI_DIR)/top-early-g19
+
 # The project's own checks
 ci-vt-tile: ci-tile-place
 	@$(CI_STEP) vt-tile --pending --after tile-place -- $(PYTHON) checks/vt_mix.py --def $(TILE_PLACED_DEF) --level eq_tile
@@ -93,7 +113,7 @@ ci-vt-top: ci-top-synth
 	@$(CI_STEP) vt-top --pending --after top-synth -- $(PYTHON) checks/vt_mix.py --netlist $(TOP_NETLIST) --top eq_top --hard eq_tile --level eq_top
 
 ci-floorplan-tile: ci-tile-place
-	@$(CI_STEP) floorplan-tile --pending --after tile-place -- $(PYTHON) checks/floorplan.py tile --def $(TILE_PLACED_DEF) --floorplan-def $(TILE_SWAPPED_DEF) --lef $(KIT_LEFS) --settings $(TILE_SETTINGS)
+	@$(CI_STEP) floorplan-tile --pending --after tile-place -- $(PYTHON) checks/floorplan.py tile --def $(TILE_PLACED_DEF) --floorplan-def $(TILE_SWAPPED_DEF) --lef $(KIT_LEFS) --settings $(TILE_SETTINGS) $(TILE_OUTLINE)
 
 ci-scan-tile: ci-tile-place
 	@$(CI_STEP) scan-tile --pending --after tile-place -- $(PYTHON) checks/scan_chains.py --def $(TILE_PLACED_DEF) --lef $(KIT_LEFS) $(TILE_SCAN)
@@ -111,24 +131,27 @@ ci-selftest-top: ci-top-synth
 	@$(CI_STEP) selftest-top --after top-synth -- $(PYTHON) checks/selftest.py --lef $(KIT_LEFS) --top-netlist $(TOP_NETLIST) --out $(CI_DIR)/selftest-top
 
 # The same checks on the finished layouts, for a whole sign-off run
-CHECKS_DIR := build/checks
+# A grade other than g17 has its own folder, and its checks' names, by which
+# a row in signoff/pending names them, end in the grade
+CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
+CHECK_TAG := $(if $(GRADE_SUFFIX),-$(GRADE))
 CHECK_STEP := checks/ci_step.sh $(CHECKS_DIR) run
-CHECKS := vt-tile vt-top floorplan-tile floorplan-abstract floorplan-top scan-tile scan-top \
-	shift-tile shift-top reset-xcheck
+CHECKS := $(addsuffix $(CHECK_TAG),vt-tile vt-top floorplan-tile floorplan-abstract floorplan-top scan-tile scan-top \
+	shift-tile shift-top reset-xcheck)
 
 checks:
 	@rm -rf $(CHECKS_DIR)/steps $(CHECKS_DIR)/logs
-	@$(CHECK_STEP) vt-tile --pending -- $(PYTHON) checks/vt_mix.py --def $(TILE_FINAL_DEF) --level eq_tile
-	@$(CHECK_STEP) vt-top --pending -- $(PYTHON) checks/vt_mix.py --def $(TOP_FINAL_DEF) --hard eq_tile --level eq_top
-	@$(CHECK_STEP) floorplan-tile --pending -- $(PYTHON) checks/floorplan.py tile --def $(TILE_FINAL_DEF) --floorplan-def $(TILE_SWAPPED_DEF) --lef $(KIT_LEFS) --settings $(TILE_SETTINGS)
-	@$(CHECK_STEP) floorplan-abstract --pending -- $(PYTHON) checks/floorplan.py tile-abstract --def $(TILE_FINAL_DEF) --abstract $(TILE_ABSTRACT) --lef $(KIT_LEFS)
-	@$(CHECK_STEP) floorplan-top --pending -- $(PYTHON) checks/floorplan.py top --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) --settings $(TOP_SETTINGS)
-	@$(CHECK_STEP) scan-tile --pending -- $(PYTHON) checks/scan_chains.py --def $(TILE_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_SCAN)
-	@$(CHECK_STEP) scan-top --pending -- $(PYTHON) checks/scan_chains.py --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) $(TOP_SCAN)
-	@$(CHECK_STEP) shift-tile --pending -- $(PYTHON) checks/scan_shift.py --netlist $(TILE_FINAL_NETLIST) --top eq_tile \
+	@$(CHECK_STEP) vt-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/vt_mix.py --def $(TILE_FINAL_DEF) --level $(TILE_LEVEL)
+	@$(CHECK_STEP) vt-top$(CHECK_TAG) --pending -- $(PYTHON) checks/vt_mix.py --def $(TOP_FINAL_DEF) --hard eq_tile --level $(TOP_LEVEL)
+	@$(CHECK_STEP) floorplan-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py tile --def $(TILE_FINAL_DEF) --floorplan-def $(TILE_SWAPPED_DEF) --lef $(KIT_LEFS) --settings $(TILE_SETTINGS) $(TILE_OUTLINE)
+	@$(CHECK_STEP) floorplan-abstract$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py tile-abstract --def $(TILE_FINAL_DEF) --abstract $(TILE_ABSTRACT) --lef $(KIT_LEFS)
+	@$(CHECK_STEP) floorplan-top$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py top --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) --settings $(TOP_SETTINGS)
+	@$(CHECK_STEP) scan-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_chains.py --def $(TILE_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_SCAN)
+	@$(CHECK_STEP) scan-top$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_chains.py --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) $(TOP_SCAN)
+	@$(CHECK_STEP) shift-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_shift.py --netlist $(TILE_FINAL_NETLIST) --top eq_tile \
 	    --chains scan_in:scan_out --clocks clk --hold rst_n=1 --out $(CHECKS_DIR)/scan_shift_tile
-	@$(CHECK_STEP) shift-top --pending -- $(PYTHON) checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
+	@$(CHECK_STEP) shift-top$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
 	    --top eq_top --chains scan_in:scan_out --chains tile_scan_in:tile_scan_out --clocks clk,hclk \
 	    --hold rst_n=1 --hold hresetn=1 --out $(CHECKS_DIR)/scan_shift_top
-	@$(CHECK_STEP) reset-xcheck --pending -- $(PYTHON) checks/reset_xcheck.py --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/reset_xcheck
+	@$(CHECK_STEP) reset-xcheck$(CHECK_TAG) --pending -- $(PYTHON) checks/reset_xcheck.py --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/reset_xcheck
 	@checks/ci_step.sh $(CHECKS_DIR) summary $(CHECKS)

@@ -147,6 +147,12 @@ def check_tile(arguments, library, report):
     height = design.microns(die[3] - die[1])
     report.expect(rectangular, f"tile outline {width:.3f} x {height:.3f} um, a rectangle",
                   f"tile outline has {len(design.die)} corners, not a rectangle")
+    if arguments.outline:
+        want_width, want_height = arguments.outline
+        report.expect(abs(width - want_width) < 0.0005 and abs(height - want_height) < 0.0005,
+                      f"tile outline is the released {want_width:.3f} x {want_height:.3f} um",
+                      f"tile outline {width:.3f} x {height:.3f} um is not the released "
+                      f"{want_width:.3f} x {want_height:.3f} um")
 
     # Utilization at the floorplan stage
     stage = layout.read_def(arguments.floorplan_def, with_nets=False) \
@@ -156,12 +162,18 @@ def check_tile(arguments, library, report):
     utilization = 100.0 * area / core
     report.info(f"utilization from {stage.path}: {area:.1f} um2 of cells in {core:.1f} um2 "
                 f"of rows ({left_out} fill, tap and decap cells left out)")
-    report.info(f"tolerance {UTILIZATION_TOLERANCE_PCT:g} point: the core is rounded to whole "
-                "rows and sites")
-    report.expect(abs(utilization - TILE_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  f"utilization {utilization:.2f}%, planned {TILE_UTILIZATION_PCT:g}%",
-                  f"utilization {utilization:.2f}% is not {TILE_UTILIZATION_PCT:g}% "
-                  f"+-{UTILIZATION_TOLERANCE_PCT:g}")
+    if arguments.kept_outline:
+        # A speed grade that keeps the released outline holds its own cells
+        # in it, at a utilization of its own, which is reported
+        report.info(f"utilization {utilization:.2f}% in the released outline, which this grade keeps "
+                    f"(planned {TILE_UTILIZATION_PCT:g}% for the grade that sized it)")
+    else:
+        report.info(f"tolerance {UTILIZATION_TOLERANCE_PCT:g} point: the core is rounded to whole "
+                    "rows and sites")
+        report.expect(abs(utilization - TILE_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                      f"utilization {utilization:.2f}%, planned {TILE_UTILIZATION_PCT:g}%",
+                      f"utilization {utilization:.2f}% is not {TILE_UTILIZATION_PCT:g}% "
+                      f"+-{UTILIZATION_TOLERANCE_PCT:g}")
 
     check_pin_sides(design, TILE_SIDES, report)
     check_m6_bands(design, report)
@@ -380,11 +392,18 @@ def main():
     parser.add_argument("--abstract", help="the tile's abstract LEF")
     parser.add_argument("--settings", nargs="*", default=[], help="the flow's settings files")
     parser.add_argument("--tile", default="eq_tile")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the tile's released die outline in um, which it must keep")
+    parser.add_argument("--kept-outline", action="store_true",
+                        help="the grade keeps the released outline (--outline) and its "
+                             "utilization is reported rather than held to the plan")
     arguments = parser.parse_args()
 
     report = layout.Report(f"floorplan {arguments.level}")
     report.info(f"reading {len(arguments.lef)} LEF files")
     library = layout.read_lefs(arguments.lef)
+    if arguments.kept_outline and not arguments.outline:
+        parser.error("--kept-outline needs --outline")
     if arguments.level == "tile":
         check_tile(arguments, library, report)
     elif arguments.level == "tile-abstract":

@@ -224,6 +224,14 @@ def sample_tests(test, lefs):
     test.bad("floorplan tile, 70% utilization",
              tile_floorplan(test.write("tile_crowded.def", crowd_rows(tile, 70.0))),
              "is not 58%", good)
+    # A grade that keeps the released outline: its own utilization is
+    # reported, and any other outline fails
+    crowded = test.write("tile_crowded_kept.def", crowd_rows(tile, 70.0))
+    kept = test.good("floorplan tile, 70% utilization in the kept outline",
+                     tile_floorplan(crowded) + ["--outline", "20.000", "48.600", "--kept-outline"])
+    test.bad("floorplan tile, outline other than the released one",
+             tile_floorplan(crowded) + ["--outline", "20.054", "48.600", "--kept-outline"],
+             "is not the released", kept)
     test.bad("floorplan tile, no M6 bands",
              tile_floorplan(test.write("tile_bands.def", drop_m6_bands(tile))),
              "less than a third", good)
