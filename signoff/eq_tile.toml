@@ -7,13 +7,16 @@ synth = "build/eq_tile/synth.v"
 def = "build/eq_tile/final.def"
 gds = "build/eq_tile/final.gds"
 
+# Each mode reads the constraints at the grade's period (constraints/grades.sdc)
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_tile_func.sdc"]
+vars = { GRADE = "g17" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/eq_tile_shift.sdc"]
+vars = { GRADE = "g17" }
 
 # The tile's own port budgets: 40% of the period outside the tile
 [[timing.port]]
