@@ -21,6 +21,57 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 {*}[step_options eco_repair]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[step_options eco_repair]
 
+# Take hold buffers off the scan inputs where hold at FF keeps its floor
+# Each scan input's path at FF is read from its report: the hold buffers
+# (hold*) nearest the first flop go, as long as their delays together stay
+# within the hold slack less the floor.
+proc trim_scan_input_hold {} {
+    global scan_chains scan_hold_floor
+    set removed {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set port [get_ports "scan_in\[$chain\]"]
+        set path [lindex [find_timing_paths -from $port -path_delay min -scenes FF] 0]
+        if {$path eq ""} {
+            error "eco: no hold path from scan_in\[$chain\] at FF"
+        }
+        set slack [get_property $path slack]
+        with_output_to_variable text {report_checks -from $port -path_delay min -scenes FF -format full}
+        set buffers {}
+        set ends_at_si 0
+        foreach line [split $text \n] {
+            if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)\s*$} $line -> delay inst pin master]} {
+                if {[string match hold* $inst] && $pin eq "Y"} {
+                    lappend buffers [list $inst $delay]
+                }
+                if {$pin eq "SI"} {
+                    set ends_at_si 1
+                }
+            }
+        }
+        if {!$ends_at_si} {
+            error "eco: the hold path from scan_in\[$chain\] does not end on a flop's SI"
+        }
+        set spare [expr {$slack - $scan_hold_floor}]
+        set taken {}
+        foreach pair [lreverse $buffers] {
+            lassign $pair inst delay
+            if {$delay > $spare} break
+            set spare [expr {$spare - $delay}]
+            lappend taken $inst
+        }
+        puts [format "eco: scan_in\[%d\]: hold %.1f ps at FF, %d hold buffers, %d taken off: %s" \
+            $chain $slack [llength $buffers] [llength $taken] $taken]
+        lappend removed {*}$taken
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    return $removed
+}
+if {$trim_scan_hold} {
+    trim_scan_input_hold
+}
+
 # Legalize only the new and resized cells
 set locked {}
 set changed 0

@@ -78,6 +78,19 @@ set timing_corners {SS FF}
 set setup_margin 10
 set hold_margin 10
 
+# Scan inputs for the block
+# The block's scan input chains to its eastern tiles run about 570 um from
+# its west edge in one functional cycle, and at the 19 GBd grade they miss by
+# up to 32 ps. Inside the tile each scan input passes three or four hold
+# buffers that the repairs put in, which leave 15 to 26 ps of hold in hand at
+# FF and cost about 100 ps at SS; the repair pads past its margin there. At
+# that grade the ECO, after its hold repair, takes the hold buffers nearest
+# the first flop off each scan input as long as hold at FF keeps
+# scan_hold_floor ps. In the block these inputs have well over 100 ps of
+# hold, from the block's repeater chains.
+set trim_scan_hold [expr {$grade ne "g17"}]
+set scan_hold_floor 4.0
+
 # ECO on the routed tile
 # The ECO repairs on the sign-off's own extraction, and keeps 5 ps of hold
 # for the tile's placement in the block, where flat timing reads hold a few

@@ -59,9 +59,23 @@ proc scan_path {bterm} {
 }
 
 # Points at every step along a path of corners, the first right beside its
-# start, so that the driver sees a short wire
+# start, so that the driver sees a short wire. Inverting repeaters come in an
+# even number, spaced evenly at the step or a little under it.
 proc path_points {corners} {
-    global scan_repeater_step scan_repeater_first
+    global scan_repeater_step scan_repeater_first scan_repeater_even
+    set step $scan_repeater_step
+    set count -1
+    if {$scan_repeater_even} {
+        set total 0.0
+        for {set index 1} {$index < [llength $corners]} {incr index} {
+            lassign [lindex $corners $index-1] ax ay
+            lassign [lindex $corners $index] bx by
+            set total [expr {$total + abs($bx - $ax) + abs($by - $ay)}]
+        }
+        set reach [expr {$total - $scan_repeater_first}]
+        set count [expr {max(2, 2 * int(ceil($reach / $step / 2.0)))}]
+        set step [expr {$reach / $count}]
+    }
     set length 0.0
     set points {}
     set next $scan_repeater_first
@@ -69,10 +83,10 @@ proc path_points {corners} {
         lassign [lindex $corners $index-1] ax ay
         lassign [lindex $corners $index] bx by
         set span [expr {abs($bx - $ax) + abs($by - $ay)}]
-        while {$next <= $length + $span} {
+        while {$next <= $length + $span && [llength $points] != $count} {
             set share [expr {$span > 0 ? ($next - $length) / $span : 0}]
             lappend points [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
-            set next [expr {$next + $scan_repeater_step}]
+            set next [expr {$next + $step}]
         }
         set length [expr {$length + $span}]
     }
@@ -127,6 +141,9 @@ foreach bterm [$block getBTerms] {
 
     # Place a repeater at each point, from the driver to the load
     set points [path_points $corners]
+    if {$scan_repeater_even && [llength $points] % 2} {
+        error "place_detail: [$bterm getName] would take an odd number of inverting repeaters"
+    }
     set index 0
     foreach point $points {
         lassign $point x y

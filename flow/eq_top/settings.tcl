@@ -167,6 +167,18 @@ proc hold_scan_chains {held} {
     }
 }
 
+# Late long nets at the 19 GBd grade
+# The configuration broadcasts from u_global_config to the links of all 16
+# tiles miss the 842 ps period by up to 40 ps after routing: their buffer
+# trees, built for slew, run up to 900 um to reach a link 50 um away, and
+# the links are clocked up to 127 ps before the broadcasting registers. The
+# setup repair on the global routes may therefore give long late nets up to
+# late_net_widths times the least width, and closes every end that it can
+# reach, though the worst may stay missed. g17 keeps the repair with which it
+# was released.
+set late_net_widths [expr {$grade eq "g17" ? 0 : 2}]
+set close_reachable [expr {$grade eq "g17" ? 0 : 1}]
+
 # Routing layers
 # Signals use M2 to M7, and over the tiles only M7 and the tiles' free M6
 # bands, which their obstructions leave open. M8 and M9 carry the supply
@@ -265,8 +277,13 @@ set port_buffer BUFx3_ASAP7_75t_L
 # row and along the channel between the rows for the north row. The first
 # stands beside the driver, since the tile's scan output is weak. The
 # repeaters are SLVT, because these paths have the least slack in the block
-# and are only 2% of its cells.
-set scan_repeater BUFx16f_ASAP7_75t_SL
+# and are only 2% of its cells. At the 19 GBd grade, where the eastern
+# chains missed the period by up to 32 ps on buffers, they are strong
+# inverters, an even number a chain at an even step of 120 um or a little
+# under: at SS and 20 fF an INVx13 takes 15.6 ps and a BUFx16f 26.9 ps, and
+# the shorter step sharpens the slews that the wires give the next repeater.
+set scan_repeater [expr {$grade eq "g17" ? "BUFx16f_ASAP7_75t_SL" : "INVx13_ASAP7_75t_SL"}]
+set scan_repeater_even [expr {$grade ne "g17"}]
 set scan_repeater_first 4.0
 set scan_repeater_step 120.0
 set scan_west_lane 70.0
