@@ -37,6 +37,16 @@ proc step_options {step} {
     return {}
 }
 
+# Settings that only the installed tools take, which the hook gives a step
+# to make before it runs
+proc step_settings {step} {
+    if {[info exists ::step_settings($step)]} {
+        foreach command $::step_settings($step) {
+            {*}$command
+        }
+    }
+}
+
 # Report the worst setup and hold slack at each corner, then the TNS
 # The worst slack is taken over all path groups and endpoints, since a path
 # search returns its paths by group and not by slack.

@@ -18,12 +18,7 @@ report_checks -path_delay min -scenes FF -group_path_count 10 -sort_by_slack -fo
 
 # Repair on the global routes, and route the changed nets again
 global_route -start_incremental
-if {$late_net_widths} {
-    set_opt_config -wide_late_nets $late_net_widths
-}
-if {$close_reachable} {
-    set_opt_config -close_reachable 1
-}
+step_settings global_route_repair
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_buffers
 hold_scan_chains 0
