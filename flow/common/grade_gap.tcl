@@ -56,17 +56,19 @@ proc place_name {pin} {
     return TOP/$name
 }
 
-# Cells of a path by Vt class, the tile's hierarchical pins left out
-proc path_vt {path} {
+# Cells of a path's data part by Vt class, read from its report, each cell
+# once (the registers stand on two lines). (A long path's points come as
+# one object that can't be walked, so the report is read instead.)
+proc path_vt {kind start end} {
+    with_output_to_variable text {report_checks -path_delay $kind -from $start -to $end -format full}
     set mix [dict create LVT 0 SLVT 0 other 0]
-    set seen {}
-    foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} continue
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        if {$master eq "eq_tile" || $name in $seen} continue
-        lappend seen $name
+    set cells 0
+    set seen [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)\s*$} $line -> inst master]} continue
+        if {[dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        incr cells
         if {[string match *_ASAP7_75t_SL $master]} {
             dict incr mix SLVT
         } elseif {[string match *_ASAP7_75t_L $master]} {
@@ -74,6 +76,9 @@ proc path_vt {path} {
         } else {
             dict incr mix other
         }
+    }
+    if {!$cells} {
+        error "grade_gap: no cells read from the report of the path $start -> $end"
     }
     return $mix
 }
@@ -148,11 +153,11 @@ foreach class $class_names {
     set path [dict get $stats $class path]
     if {$path eq ""} continue
     set channel [open $gap_report a]
-    set fresh [lindex [find_timing_paths -path_delay $kind -from [get_property $path startpoint] \
-        -to [get_property $path endpoint] -group_path_count 1] 0]
-    puts $channel "\nWorst $check path, $class; cells by Vt: [path_vt $fresh]\n"
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $channel "\nWorst $check path, $class; cells by Vt: [path_vt $kind $start $end]\n"
     close $channel
-    report_checks -path_delay $kind -from [get_property $path startpoint] -to [get_property $path endpoint] \
+    report_checks -path_delay $kind -from $start -to $end \
         -format full_clock_expanded -fields {fanout cap slew} >> $gap_report
 }
 puts "grade_gap: wrote $gap_report"
