@@ -116,8 +116,8 @@ Run 17: the first build at 842 ps
   -29.6, 7 ends) and the broadcasts to the links (top internal, -13.6, 32
   ends).
 
-``report_failing_paths`` (the router's own) on that layout gave their
-causes: the broadcast ``u_global_config.mse_restart`` reached
+The router's report of failing paths, by register, on that layout gave
+their causes: the broadcast ``u_global_config.mse_restart`` reached
 ``gen_link[8]`` 51 um away through a slew-built buffer tree 906 um long,
 with the links clocked 80 to 127 ps before the broadcasting registers; the
 scan input of ``u_tile_7`` ran 569 um through five BUFx16f repeaters at 463
@@ -143,9 +143,10 @@ tile was unchanged.
      - The detailed router kept the default width on every segment (all
        written as TAPER); the scan inputs' segments were no faster (65.7
        against 61.4 ps); dropped
-   * - The setup repair on global routes may widen long late nets
-       (``set_opt_config -wide_late_nets 2``) and closes the ends within
-       reach (``-close_reachable 1``)
+   * - The setup repair on global routes may widen long late nets (up to
+       twice the least width) and closes the ends within its reach, though
+       the worst may stay missed (``late_net_widths`` and
+       ``close_reachable`` in ``flow/eq_top/settings.tcl``)
      - The broadcasts closed (no top internal end failed); kept
    * - Scan repeaters at 180 um instead of 120 um
      - Worse: -47.1, the wire's RC and the slew it gives the next repeater
