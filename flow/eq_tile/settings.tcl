@@ -86,10 +86,12 @@ set hold_margin 10
 # FF and cost about 100 ps at SS; the repair pads past its margin there. At
 # that grade the ECO, after its hold repair, takes the hold buffers nearest
 # the first flop off each scan input as long as hold at FF keeps
-# scan_hold_floor ps. In the block these inputs have well over 100 ps of
-# hold, from the block's repeater chains.
+# scan_hold_floor ps on the netlist. The floor covers the tile's Liberty
+# view, which read up to 5 ps less hold at these ports than the netlist
+# (-1.1 ps in shift mode at FF with a floor of 4 ps). In the block these
+# inputs have well over 100 ps of hold, from the block's repeater chains.
 set trim_scan_hold [expr {$grade ne "g17"}]
-set scan_hold_floor 4.0
+set scan_hold_floor 10.0
 
 # ECO on the routed tile
 # The ECO repairs on the sign-off's own extraction, and keeps 5 ps of hold
