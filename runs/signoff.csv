@@ -12,6 +12,19 @@ eq_tile,setup_slack_ns,0.037114
 eq_tile,synth_cells,28165
 eq_tile,timed_endpoints,15744
 eq_tile,wire_length_um,186585
+eq_tile_g19,bench_gbaud_per_pol,19.002
+eq_tile_g19,cell_area_um2,4733.94
+eq_tile_g19,core_area_um2,7457.67
+eq_tile_g19,die_area_um2,7873.26
+eq_tile_g19,excepted_endpoints,0
+eq_tile_g19,exceptions,1
+eq_tile_g19,hold_slack_ns,0.009498
+eq_tile_g19,period_ns,0.842
+eq_tile_g19,power_mw,5.40699
+eq_tile_g19,setup_slack_ns,0.028175
+eq_tile_g19,synth_cells,28817
+eq_tile_g19,timed_endpoints,15744
+eq_tile_g19,wire_length_um,184766
 eq_top,bench_gbaud_per_pol,17.003
 eq_top,cell_area_um2,4525.57
 eq_top,core_area_um2,188817
@@ -26,3 +39,17 @@ eq_top,setup_slack_ns,0.034349
 eq_top,synth_cells,17087
 eq_top,timed_endpoints,26636
 eq_top,wire_length_um,565162
+eq_top_g19,bench_gbaud_per_pol,19.002
+eq_top_g19,cell_area_um2,4469.97
+eq_top_g19,core_area_um2,188817
+eq_top_g19,die_area_um2,190814
+eq_top_g19,excepted_endpoints,332
+eq_top_g19,exceptions,7
+eq_top_g19,hold_slack_ns,0.006698
+eq_top_g19,max_delays_ns,0.842
+eq_top_g19,period_ns,0.842
+eq_top_g19,power_mw,95.9992
+eq_top_g19,setup_slack_ns,0.02214
+eq_top_g19,synth_cells,17097
+eq_top_g19,timed_endpoints,26636
+eq_top_g19,wire_length_um,573240
