@@ -13,6 +13,79 @@ Covellite-EQ interface.
 Figures below name the run of ``runs/`` that measured them, or the script or
 setting that fixes them.
 
+Speed grades
+------------
+
+The block comes in two speed grades: ``g17``, release 1.0's, with the
+compute clock at 941 ps (1.0625 GHz, 17 GBd per polarization), and ``g19``
+at 842 ps (1.1876 GHz, 19 GBd per polarization). Both have the same
+function, registers, ports, pin places, outline, supply pins and cycle
+behaviour (port latency and tap-update latency), so that the chip can take
+either without a change to its floorplan, its netlist or its tests. The rest
+of this note gives the figures of ``g17`` from run 15, the release run of
+1.0.1, which run 20, the release run of 1.1, repeated; where ``g19``
+differs, this section says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``g17``
+     - ``g19``
+   * - ``clk``, functional
+     - 941 ps
+     - 842 ps
+   * - Sample input and symbol output budgets (40% of the period)
+     - 376 ps
+     - 337 ps
+   * - Every other port on ``clk``, functional (40%)
+     - 376.4 ps
+     - 336.8 ps
+   * - Crossings and ``rst_n``, bound
+     - 941 ps
+     - 842 ps
+   * - ``hclk``, AHB-Lite budgets, scan shift
+     - 2.5 ns, 1,375 ps, 100 MHz
+     - the same
+   * - Hand-off folder (``make handoff``, ``make GRADE=g19 handoff``)
+     - ``build/handoff``
+     - ``build/handoff_g19``
+   * - Each tile's power, workload at TT (sign-off)
+     - 5.13 mW (run 20)
+     - 5.41 mW (run 20)
+   * - Block power, workload at TT (sign-off)
+     - 90.5 mW (run 20)
+     - 96.0 mW (run 20)
+   * - Static IR drop, block (limit 2.0%)
+     - 1.38% (run 20)
+     - 1.61% (run 20)
+   * - SLVT share of the cells, tile / top
+     - 0.70% / 7.21% (run 20)
+     - 9.98% / 10.04% (run 20)
+   * - Clock insertion, ``clk``, SS mean (``make clock-report``)
+     - 574.7 ps (run 20)
+     - 583.4 ps (run 20)
+
+What the 19 GBd grade's layout does otherwise (runs: The 19 GBd grade), none
+of which an integrator sees at the block's pins:
+
+- The tile's cells are re-synthesized and repaired at 842 ps, with more of
+  them SLVT, and its utilization in the same outline is 59.2% at the
+  floorplan (58.1% for ``g17``).
+- The block's tile scan chains carry inverting repeaters, an even number a
+  chain, so their values are not inverted; the chains' lengths and order are
+  those of ``g17``.
+- The tile's scan inputs keep 9.5 ps of hold at FF in the tile alone (9.1
+  ps on its own FF Liberty view in shift mode); in the block they have over
+  100 ps from its repeater chains.
+- The clock's mean insertion differs by 8.7 ps at SS between the grades:
+  balance your tree to the figure of the grade that you take.
+
+Read each grade's timing views, netlists, SPEF and SDC only from its own
+hand-off folder: the cell names (``eq_tile``, ``eq_top``) are the same in
+both, and the views of one grade do not describe the other. Each folder's
+``MANIFEST`` names its grade and period on its third line.
+
 Outline and orientation
 -----------------------
 

@@ -5,9 +5,12 @@ Each release names the commit that holds its design and its own
 ``runs/signoff.csv``, the run whose figures it carries, and what changed since
 the release before. At a release commit, ``make``, ``make handoff`` and
 ``make signoff`` from a fresh clone with an empty ``build/``, then
-``signoff run signoff/eq_tile.toml --release`` and
-``signoff run signoff/eq_top.toml --release`` (each with its own ``--out``),
-give SIGNOFF PASS and the figures of the README's table for that release.
+``signoff run signoff/NAME.toml --release`` for each level (each with its
+own ``--out``), give SIGNOFF PASS and the figures of the README's table for
+that release. From 1.1 on, a release holds both speed grades: ``make``,
+``make handoff`` and ``make signoff`` build and sign off the 17 GBd grade
+(``eq_tile``, ``eq_top``), and the same with ``GRADE=g19`` the 19 GBd grade
+(``eq_tile_g19``, ``eq_top_g19``).
 Tags are a convenience and are not relied on: the commits below are. Later
 commits that change only documents keep a release's figures.
 
@@ -30,6 +33,12 @@ commits that change only documents keep a release's figures.
        corner, and are read alone on the hand-off's views; ``make
        views-check`` reads the block's hand-off SDC; this list. No RTL,
        floorplan or layout setting changed.
+   * - 1.1
+     - the commit that adds runs: Release 1.1
+     - 20 (runs: Release 1.1)
+     - A second speed grade, 19 GBd at 842 ps, of the same RTL, ports, pins
+       and outlines, built with ``GRADE=g19`` beside 1.0's grade, whose
+       layouts and figures are unchanged.
 
 Release 1.0
 -----------
@@ -78,3 +87,41 @@ Changes since 1.0, from ``git log 6f9034f..6909ef0``:
 * ``make views-check`` reads the block's hand-off SDC of each corner.
 * The design, its constraints and every layout setting are as in 1.0; every
   sign-off figure but the throughput and the bench's run time is equal.
+
+Release 1.1
+-----------
+
+Run 20 was made from a fresh clone of ``6189251``; its recorded figures of
+all four levels were committed as ``e69672c``, on which the four
+``--release`` runs passed, and the release commit adds the run record (runs:
+Release 1.1) and brings the documents to it: that is release 1.1. Between ``6189251`` and that commit only ``runs/signoff.csv`` and documents
+changed; this command, with RELEASE the release commit, prints nothing:
+
+.. code-block:: sh
+
+   git diff --stat 6189251 RELEASE -- rtl tb tests model constraints flow checks \
+       signoff tools Makefile design.json designs .ci
+
+Changes since 1.0.1, from ``git log 41cb170..6189251``:
+
+* The 19 GBd grade: ``constraints/grades.sdc`` gives each grade's compute
+  period, from which every port budget, crossing bound and the reset bound
+  follow; ``make GRADE=g19`` builds the grade into folders of its own, and
+  ``signoff/eq_tile_g19.toml`` and ``signoff/eq_top_g19.toml`` sign it off
+  with the locked limits at 842 ps.
+* At that grade only: the block's tile scan chains take inverting repeaters,
+  its setup repair on global routes may widen late nets and closes the ends
+  within reach, and the tile's ECO trims the hold padding of its scan inputs
+  to 10 ps at FF (runs: The 19 GBd grade).
+* The tile's outline is a setting, the one that 58% utilization gave at RTL
+  freeze, which both grades keep; the floorplan check holds each grade to
+  it.
+* The block's sign-off configurations share what both grades have in common
+  in ``signoff/eq_top.common.toml``, and each mode names its grade.
+* ``make GRADE=g19 grade-gap`` reports the timing gap of either grade's
+  layouts at a grade's period by path class.
+* CI adds the grade's tile placement and the early runs of both its levels.
+* The RTL, the bench and its cases, the pins and outlines, and every layout
+  of the 17 GBd grade are as in 1.0.1: its final DEFs of both levels are
+  byte for byte those of run 15, and its figures equal release 1.0.1's.
+

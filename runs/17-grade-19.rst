@@ -167,13 +167,21 @@ Run 19: inverting repeaters and trimmed scan-input hold padding
 * The block's tile scan repeaters at the grade are INVx13, an even number a
   chain, spaced evenly at 120 um or a little under (94 um for ``u_tile_7``).
 * The tile's ECO at the grade takes the hold buffers nearest the first flop
-  off each scan input, as long as hold at FF keeps 4 ps (4 of the 8 inputs
-  lost one; tile hold at FF then +5.3).
-* With the late-net widening of run 18, ``eq_top_g19`` after routing: setup
-  +23.0, hold +10.0 at FF, no failing end; the worst scan input +23.0
-  (``tile_scan_in[63]``, was -25.6) and the worst scan output +72.7. The
-  tile: setup +28.1, hold +5.3 at FF, 10.0% SLVT; the top 11.3% SLVT of its
-  own cells.
+  off each scan input, as long as hold at FF keeps a floor on the netlist.
+* With the late-net widening of run 18, ``eq_top_g19`` after routing at
+  ``c0e7c3b`` (floor 4 ps, 4 of the 8 scan inputs trimmed): setup +23.0,
+  hold +10.0 at FF, no failing end; the worst scan input +23.0
+  (``tile_scan_in[63]``, was -25.6) and the worst scan output +72.7; the
+  tile: setup +28.1, hold +5.3 at FF.
+* The hand-off's check of each SDC read alone (``make GRADE=g19
+  handoff-alone``) then showed the tile's FF Liberty view at -1.1 ps of hold
+  at a scan input in shift mode: the view reads up to 5 ps less hold there
+  than the netlist. At ``6189251`` the floor is 10 ps: two inputs lose one
+  hold buffer each, the view reads +9.1 ps (shift) and +11.3 ps
+  (functional) at FF, the tile keeps setup +28.1 and hold +9.5 at FF, and
+  ``eq_top_g19`` meets setup by +14.5 (a scan input of ``u_tile_7``, whose
+  chain's routing moved it by 15 ps against the layout before) and hold by
+  +10.0, with 11.3% SLVT of its own cells.
 
 g17's settings select none of these, and its layouts stay as released (the
 final DEF of both levels compared with run 15's after every change to the

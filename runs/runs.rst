@@ -230,3 +230,102 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,526
      - Release 1.0.1
+   * - 16
+     - ``eq_top`` flat
+     - ``d0ba4be``
+     - Release 1.0's final layouts timed flat at 842 ps, by path class
+     - -65.5
+     - -475,603
+     - +6.9 (FF)
+     - 
+     - 
+     - 
+     - The 19 GBd grade
+   * - 17
+     - ``eq_tile_g19``
+     - ``ce21163``
+     - First build at 842 ps, final
+     - +28.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,734
+     - The 19 GBd grade
+   * - 17
+     - ``eq_top_g19``
+     - ``ce21163``
+     - First build at 842 ps, final
+     - -35.1
+     - -302.9
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 
+     - The 19 GBd grade
+   * - 18
+     - ``eq_top_g19``
+     - working tree on ``ce21163``
+     - Five attempts on the scan inputs and broadcasts, judged at global route and after routing
+     - -27.2 to -130.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - The 19 GBd grade
+   * - 19
+     - ``eq_top_g19``
+     - ``6189251``
+     - Inverting scan repeaters, late nets widened, scan-input hold trimmed to 10 ps; final
+     - +14.5
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 4,469
+     - The 19 GBd grade
+   * - 20
+     - ``eq_tile``
+     - ``6189251``
+     - Release run: clean rebuild of both grades, whole sign-off with ``--record``, SIGNOFF PASS, release SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Release 1.1
+   * - 20
+     - ``eq_top``
+     - ``6189251``
+     - Release run: clean rebuild of both grades, whole sign-off with ``--record``, SIGNOFF PASS, every project check passed, release SIGNOFF PASS
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - Release 1.1
+   * - 20
+     - ``eq_tile_g19``
+     - ``6189251``
+     - Release run: clean rebuild of both grades, whole sign-off with ``--record``, SIGNOFF PASS, release SIGNOFF PASS
+     - +28.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,734
+     - Release 1.1
+   * - 20
+     - ``eq_top_g19``
+     - ``6189251``
+     - Release run: clean rebuild of both grades, whole sign-off with ``--record``, SIGNOFF PASS, every project check passed, release SIGNOFF PASS
+     - +22.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,470
+     - Release 1.1
