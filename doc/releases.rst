@@ -34,7 +34,7 @@ commits that change only documents keep a release's figures.
        views-check`` reads the block's hand-off SDC; this list. No RTL,
        floorplan or layout setting changed.
    * - 1.1
-     - the commit that adds runs: Release 1.1
+     - ``ada5ed5``
      - 20 (runs: Release 1.1)
      - A second speed grade, 19 GBd at 842 ps, of the same RTL, ports, pins
        and outlines, built with ``GRADE=g19`` beside 1.0's grade, whose
@@ -94,12 +94,12 @@ Release 1.1
 Run 20 was made from a fresh clone of ``6189251``; its recorded figures of
 all four levels were committed as ``e69672c``, on which the four
 ``--release`` runs passed, and the release commit adds the run record (runs:
-Release 1.1) and brings the documents to it: that is release 1.1. Between ``6189251`` and that commit only ``runs/signoff.csv`` and documents
-changed; this command, with RELEASE the release commit, prints nothing:
+Release 1.1) and brings the documents to it: that is ``ada5ed5``, release 1.1. Between ``6189251`` and ``ada5ed5`` only ``runs/signoff.csv`` and documents
+changed; this command prints nothing:
 
 .. code-block:: sh
 
-   git diff --stat 6189251 RELEASE -- rtl tb tests model constraints flow checks \
+   git diff --stat 6189251 ada5ed5 -- rtl tb tests model constraints flow checks \
        signoff tools Makefile design.json designs .ci
 
 Changes since 1.0.1, from ``git log 41cb170..6189251``:
