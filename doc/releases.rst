@@ -125,3 +125,8 @@ Changes since 1.0.1, from ``git log 41cb170..6189251``:
   of the 17 GBd grade are as in 1.0.1: its final DEFs of both levels are
   byte for byte those of run 15, and its figures equal release 1.0.1's.
 
+Run 21 rebuilt release 1.1 on a replaced machine, from a fresh clone of
+``5bc11e0``, which adds to ``ada5ed5`` only the release's commit in this list
+and the README, with the same steps as run 20. Both grades' sign-offs gave
+SIGNOFF PASS with ``runs/signoff.csv`` unchanged, and ``--release`` passed
+at all four levels (runs: Release 1.1 rebuilt on a replaced machine).

@@ -329,3 +329,47 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,470
      - Release 1.1
+   * - 21
+     - ``eq_tile``
+     - ``5bc11e0``
+     - Rebuild of release 1.1 on a replaced machine: clean rebuild of both grades, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS, release SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Release 1.1 rebuilt on a replaced machine
+   * - 21
+     - ``eq_top``
+     - ``5bc11e0``
+     - Rebuild of release 1.1 on a replaced machine: clean rebuild of both grades, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS, every project check passed, release SIGNOFF PASS
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - Release 1.1 rebuilt on a replaced machine
+   * - 21
+     - ``eq_tile_g19``
+     - ``5bc11e0``
+     - Rebuild of release 1.1 on a replaced machine: clean rebuild of both grades, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS, release SIGNOFF PASS
+     - +28.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,734
+     - Release 1.1 rebuilt on a replaced machine
+   * - 21
+     - ``eq_top_g19``
+     - ``5bc11e0``
+     - Rebuild of release 1.1 on a replaced machine: clean rebuild of both grades, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS, every project check passed, release SIGNOFF PASS
+     - +22.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,470
+     - Release 1.1 rebuilt on a replaced machine
