@@ -58,6 +58,10 @@ those that ``tools/`` lists.
      - SIGNOFF PASS at all four levels, 28 checks at each tile and 30 at
        each block, the ``record`` check among them
 
+``.ci/run`` with an empty ``HOME``, in a second fresh clone of ``5bc11e0``
+on the same machine, ran the README's test command: 20 passed, 0 failed, in
+about 15 minutes.
+
 The recorded sign-offs left ``runs/signoff.csv`` unchanged: every recorded
 figure of all four levels equals run 20's, and the ``--release`` runs
 compared them with the committed file. Each whole sign-off ran alone on the
