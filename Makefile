@@ -21,14 +21,36 @@ $(error GRADE must be one of $(GRADES), not '$(GRADE)')
 endif
 export GRADE
 GRADE_SUFFIX := $(if $(filter g17,$(GRADE)),,_$(GRADE))
-TILE_LEVEL := eq_tile$(GRADE_SUFFIX)
-TOP_LEVEL := eq_top$(GRADE_SUFFIX)
+
+# Outline
+# The same design in another shape, with the sizes that
+# flow/common/outlines.tcl gives: release, the outline of releases 1.0 and
+# 1.1, and compact, release 1.2's derivative at the 17 GBd grade, whose tile
+# makes the block about 2:1 without a padded west column. make builds the
+# release outline; make OUTLINE=compact builds the derivative into folders of
+# its own, named after its levels eq_tile_compact and eq_top_compact.
+OUTLINES := release compact
+OUTLINE ?= release
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES), not '$(OUTLINE)')
+endif
+ifeq ($(OUTLINE)-$(GRADE),compact-g19)
+$(error the 19 GBd grade (GRADE=g19) on the compact outline is not part of any release; build the compact outline at GRADE=g17)
+endif
+export OUTLINE
+OUTLINE_SUFFIX := $(if $(filter release,$(OUTLINE)),,_$(OUTLINE))
+
+# Each level's name and build folders end in the grade or the outline
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+VARIANT := $(patsubst _%,%,$(LEVEL_SUFFIX))
+TILE_LEVEL := eq_tile$(LEVEL_SUFFIX)
+TOP_LEVEL := eq_top$(LEVEL_SUFFIX)
 TILE := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL := rtl/eq_pkg.sv rtl/clock_gate.sv rtl/config_register.sv rtl/carry_save_tree.sv \
 	rtl/tap_accum.sv rtl/tap_bank.sv rtl/fir_butterfly.sv rtl/error_unit.sv rtl/tile_input.sv \
 	rtl/delay_line.sv rtl/tile_config.sv rtl/eq_tile.sv
 TILE_SDC := $(wildcard constraints/eq_tile_*.sdc) constraints/grades.sdc
-TILE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_tile/settings.tcl \
+TILE_COMMON := flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_tile/settings.tcl \
 	tools/pnr_hook.tcl tools/tools.mk
 
 .PHONY: all synth-eq_tile place-eq_tile route-eq_tile final-eq_tile redo-eq_tile views-eq_tile equiv-eq_tile \
@@ -47,7 +69,7 @@ define stamp
 endef
 
 # Tile synthesis
-$(TILE)/stamps/synth.sha: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/platform.tcl FORCE
+$(TILE)/stamps/synth.sha: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/platform.tcl flow/common/outlines.tcl FORCE
 	$(stamp)
 
 $(TILE)/synth.v: $(TILE)/stamps/synth.sha

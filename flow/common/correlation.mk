@@ -1,16 +1,16 @@
 # Slack on the flow's and on the sign-off's parasitics
 
-CORRELATION := $(BUILD)/correlation$(GRADE_SUFFIX)
-CORRELATION_SCRIPTS := flow/common/correlation.tcl flow/common/platform.tcl flow/common/stage.tcl
+CORRELATION := $(BUILD)/correlation$(LEVEL_SUFFIX)
+CORRELATION_SCRIPTS := flow/common/correlation.tcl flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl
 
 .PHONY: correlation correlation-eq_tile correlation-eq_top
 
 # One session for each level, corner and source of parasitics
 # The sign-off's parasitics are those of the level's last whole sign-off run.
-correlation_spef = $(if $(filter flow,$(3)),$(BUILD)/$(1)$(GRADE_SUFFIX)/final.spef,$(BUILD)/signoff/$(1)$(GRADE_SUFFIX)/parasitics/$(2).spef)
+correlation_spef = $(if $(filter flow,$(3)),$(BUILD)/$(1)$(LEVEL_SUFFIX)/final.spef,$(BUILD)/signoff/$(1)$(LEVEL_SUFFIX)/parasitics/$(2).spef)
 
 define correlation_session
-$(CORRELATION)/$(1)_$(2)_$(3).txt: $(BUILD)/$(1)$(GRADE_SUFFIX)/final.odb $(call correlation_spef,$(1),$(2),$(3)) $(CORRELATION_SCRIPTS)
+$(CORRELATION)/$(1)_$(2)_$(3).txt: $(BUILD)/$(1)$(LEVEL_SUFFIX)/final.odb $(call correlation_spef,$(1),$(2),$(3)) $(CORRELATION_SCRIPTS)
 	@mkdir -p $(CORRELATION)
 	CORRELATION_LEVEL=$(1) CORRELATION_CORNER=$(2) CORRELATION_SPEF=$(call correlation_spef,$(1),$(2),$(3)) \
 	    CORRELATION_REPORT=$$@ $(PLACE_ROUTE) flow/common/correlation.tcl 2>&1 | tee $(CORRELATION)/$(1)_$(2)_$(3).log
@@ -26,7 +26,7 @@ correlation-$(1): $(foreach corner,SS FF,$(foreach source,flow signoff,$(CORRELA
 	for corner in SS FF; do \
 	    python3 flow/common/correlation.py --label "$(1) $$$$corner" \
 	        --flow $(CORRELATION)/$(1)_$$$${corner}_flow.txt --signoff $(CORRELATION)/$(1)_$$$${corner}_signoff.txt \
-	        --flow-spef $(BUILD)/$(1)$(GRADE_SUFFIX)/final.spef --signoff-spef $(BUILD)/signoff/$(1)$(GRADE_SUFFIX)/parasitics/$$$$corner.spef; \
+	        --flow-spef $(BUILD)/$(1)$(LEVEL_SUFFIX)/final.spef --signoff-spef $(BUILD)/signoff/$(1)$(LEVEL_SUFFIX)/parasitics/$$$$corner.spef; \
 	done 2>&1 | tee $(CORRELATION)/$(1).txt
 endef
 

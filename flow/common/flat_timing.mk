@@ -1,7 +1,7 @@
 # Flat timing of the block
 
-FLAT := $(BUILD)/flat$(GRADE_SUFFIX)
-REPORTS := $(BUILD)/reports$(GRADE_SUFFIX)
+FLAT := $(BUILD)/flat$(LEVEL_SUFFIX)
+REPORTS := $(BUILD)/reports$(LEVEL_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 
@@ -15,7 +15,7 @@ FLAT_CLOCKS ?= ideal
 FLAT_TILE_NETLIST := $(TILE)/$(FLAT_TILE_STAGE).v
 FLAT_TOP_NETLIST := $(TOP)/$(FLAT_TOP_STAGE).v
 FLAT_LAYOUTS := $(TILE)/$(FLAT_TILE_STAGE).odb $(TOP)/$(FLAT_TOP_STAGE).odb $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
-FLAT_SCRIPTS := flow/common/flat_timing.tcl flow/common/platform.tcl flow/common/stage.tcl tools/pnr_hook.tcl
+FLAT_SCRIPTS := flow/common/flat_timing.tcl flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl tools/pnr_hook.tcl
 
 # Parasitics of a level at a corner: the stage's extracted SPEF where it
 # exists (STAGE_ss.spef or STAGE.spef), else an estimate from its placement
@@ -102,8 +102,9 @@ clock-report: $(CLOCK_REPORTS)
 # on the final layouts of this grade or, as in make GRADE=g19 grade-gap
 # GAP_LAYOUTS=g17, on those of another grade, with propagated clocks and
 # extracted parasitics
+# The build's own layouts keep its outline's folders.
 GAP_LAYOUTS ?= $(GRADE)
-GAP_SUFFIX := $(if $(filter g17,$(GAP_LAYOUTS)),,_$(GAP_LAYOUTS))
+GAP_SUFFIX := $(if $(filter $(GRADE),$(GAP_LAYOUTS)),$(LEVEL_SUFFIX),$(if $(filter g17,$(GAP_LAYOUTS)),,_$(GAP_LAYOUTS)))
 GAP_TILE := $(BUILD)/eq_tile$(GAP_SUFFIX)
 GAP_TOP := $(BUILD)/eq_top$(GAP_SUFFIX)
 GAP_REPORTS := $(foreach corner,ss ff,$(REPORTS)/gap_$(GAP_LAYOUTS)_$(corner).txt)

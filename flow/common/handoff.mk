@@ -1,8 +1,8 @@
 # Hand-off to chip integration
 
 # Each grade hands off from a folder of its own
-HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
-HANDOFF_WORK := $(BUILD)/handoff_work$(GRADE_SUFFIX)
+HANDOFF := $(BUILD)/handoff$(LEVEL_SUFFIX)
+HANDOFF_WORK := $(BUILD)/handoff_work$(LEVEL_SUFFIX)
 GRADE_PERIOD := $(shell echo 'set env(GRADE) $(GRADE); source constraints/grades.sdc; puts $$grade_period' | tclsh)
 VIEWS_CHECK := $(HANDOFF_WORK)/views_check
 HANDOFF_LEVELS := eq_tile eq_top
@@ -17,11 +17,11 @@ STA := sta -no_init -no_splash -threads $(THREADS) -exit
 # of every port and the clock arrivals that the budgets count from.
 define handoff_project
 $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).project $(HANDOFF_WORK)/arrivals/$(1)_$(2)_$(3).txt &: \
-		$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).v $(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).spef constraints/$(1)_common.sdc constraints/$(1)_$(2).sdc \
+		$(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1).v $(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1).spef constraints/$(1)_common.sdc constraints/$(1)_$(2).sdc \
 		constraints/grades.sdc flow/common/handoff_sdc_check.tcl flow/common/handoff_arrival.tcl
 	@mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_WORK)/logs
 	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=constraints/$(1)_$(2).sdc \
-	    CHECK_NETLIST=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).spef \
+	    CHECK_NETLIST=$(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1).spef \
 	    CHECK_FIGURES=$(HANDOFF_WORK)/check/$(1)_$(2)_$(3).project CHECK_ARRIVALS=$(HANDOFF_WORK)/arrivals/$(1)_$(2)_$(3).txt \
 	    $(STA) flow/common/handoff_sdc_check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1)_$(2)_$(3)_project.log
 endef
@@ -41,7 +41,7 @@ define handoff_check
 $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).handoff: $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).project \
 		$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc flow/common/handoff_sdc_check.tcl
 	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc \
-	    CHECK_NETLIST=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1).spef \
+	    CHECK_NETLIST=$(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1).v CHECK_PARASITICS=$(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1).spef \
 	    CHECK_FIGURES=$$@ CHECK_REFERENCE=$$< \
 	    $(STA) flow/common/handoff_sdc_check.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1)_$(2)_$(3)_handoff.log
 endef
@@ -85,7 +85,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_made_by,$(level)))\
 
 # Copy each view as its level's view stage wrote it, and each checked SDC
 define handoff_copy
-$(HANDOFF)/$(1)%: $(BUILD)/$(1)$(GRADE_SUFFIX)/views/$(1)%
+$(HANDOFF)/$(1)%: $(BUILD)/$(1)$(LEVEL_SUFFIX)/views/$(1)%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -118,6 +118,7 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES) $(HANDOFF_REPORTS)
 	{ echo "Covellite-EQ hand-off"; \
 	  echo "Commit $$commit, working tree $$state"; \
 	  echo "Speed grade $(GRADE): compute clock clk at $(GRADE_PERIOD) ps"; \
+	  echo "Outline $(OUTLINE): tile die $(OUTLINE_TILE_DIE) um"; \
 	  echo "Each SDC file is plain SDC for one level, mode and corner (LEVEL_MODE_CORNER.sdc), and gives"; \
 	  echo "the project's slack at every port with that corner's view (LEVEL_CORNER.lib), or with the"; \
 	  echo "netlist and SPEF timed at that corner. Read it with nothing set; it sets propagated clocks."; \

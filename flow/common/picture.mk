@@ -7,8 +7,8 @@
 # it, so that the tile names stay legible.
 TILE_PICTURE_WIDTH ?= 480
 TOP_PICTURE_WIDTH ?= 960
-PICTURES := $(BUILD)/pictures$(GRADE_SUFFIX)
-PICTURE_SCRIPTS := flow/common/picture.tcl flow/common/platform.tcl
+PICTURES := $(BUILD)/pictures$(LEVEL_SUFFIX)
+PICTURE_SCRIPTS := flow/common/picture.tcl flow/common/platform.tcl flow/common/outlines.tcl
 PICTURE_DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 
 .PHONY: pictures

@@ -1,11 +1,21 @@
 # ASAP7 views and cell choices
 
 # Speed grade of the build, as make exports it (constraints/grades.sdc gives
-# its period), and the folder under build/ in which a design builds at it:
-# g17 in the design's own name, another grade with the grade appended
+# its period), and its outline (flow/common/outlines.tcl gives its sizes)
+source flow/common/outlines.tcl
 set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "g17"}]
+
+# The folder under build/ in which a design builds: g17 on the release
+# outline in the design's own name, another grade or outline appended
 proc grade_level {design} {
-    return [expr {$::grade eq "g17" ? $design : "${design}_$::grade"}]
+    set level $design
+    if {$::grade ne "g17"} {
+        append level _$::grade
+    }
+    if {$::outline ne "release"} {
+        append level _$::outline
+    }
+    return $level
 }
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -33,7 +33,7 @@ set synth_area [cell_area]
 set area [expr {$synth_area + $scan_growth}]
 puts [format "floorplan: %.1f um2 of cells and %.1f um2 of scan growth on %d flops" $synth_area $scan_growth $flops]
 
-# The core of the released outline, in whole sites and rows
+# The core of the build's outline, in whole sites and rows
 set site_width 0.054
 foreach {size step} [list $core_width $site_width $core_height $height_step] {
     if {abs($size / $step - round($size / $step)) > 1e-6} {

@@ -12,14 +12,17 @@ set flow_sdc constraints/eq_tile_flow.sdc
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Floorplan
-# The outline was set at RTL freeze: a core that holds the synthesized cells
-# and the growth of the scan swap at 58% utilization, with a height of whole
-# 5.4 um steps and an aspect of about 2.4, which gave 55.242 x 135.000 um.
-# Every speed grade keeps that outline, so that the grades are drop-in
-# replacements; the floorplan reports each grade's own utilization in it.
-set core_width 55.242
-set core_height 135.000
-set core_margin 1.08
+# The core holds the synthesized cells and the growth of the scan swap at 58%
+# utilization, with a height of whole 5.4 um steps and a width of whole
+# sites. The release outline, set at RTL freeze with an aspect of about 2.4,
+# is 55.242 x 135.000 um; every speed grade keeps it, so that the grades are
+# drop-in replacements, and the floorplan reports each grade's own
+# utilization in it. The compact outline is 60.048 x 124.200 um, which brings
+# the block to about 2:1 without a padded west column. The outline table
+# gives both (flow/common/outlines.tcl).
+set core_width $outline_tile_core_width
+set core_height $outline_tile_core_height
+set core_margin $outline_tile_margin
 set height_step 5.4
 set tap_distance 25
 

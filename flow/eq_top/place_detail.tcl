@@ -22,13 +22,23 @@ set repeater_master [$db findMaster $scan_repeater]
 set repeater_width [expr {double([$repeater_master getWidth]) / $dbu}]
 set south_lane [expr {$core_margin + $south_strip_least - $tile_halo}]
 set row_bottoms {}
+set array_west {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tile_cell} {
         lappend row_bottoms [expr {double([[$inst getBBox] yMin]) / $dbu}]
+        set x [[$inst getBBox] xMin]
+        set array_west [expr {$array_west eq "" ? $x : min($array_west, $x)}]
     }
 }
 set row_bottoms [lsort -unique -real $row_bottoms]
 set row_lane [expr {[lindex $row_bottoms end] - $channel / 2}]
+
+# The west lane stands scan_west_lane_offset west of the tile array, counted
+# in database units so that the release outline's lane is exactly where it
+# was placed when it was a fixed coordinate
+set scan_west_lane [expr {double($array_west - round($scan_west_lane_offset * $dbu)) / $dbu}]
+puts [format "place_detail: tile scan lane at x = %.3f um, %.3f um west of the tile array" \
+    $scan_west_lane $scan_west_lane_offset]
 
 # The tile pin that a port reaches, and the buffers between them
 proc scan_path {bterm} {

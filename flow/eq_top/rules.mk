@@ -22,7 +22,7 @@ $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES)): $(TILE_VIEWS)/%: $(TILE_SOURCE_V
 
 tile-views-eq_top: $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
 
-TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_top/settings.tcl tools/pnr_hook.tcl tools/tools.mk \
+TOP_COMMON := flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_top/settings.tcl tools/pnr_hook.tcl tools/tools.mk \
 	$(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_ss.lib
 
 .PHONY: tile-views-eq_top synth-eq_top top-synth place-eq_top route-eq_top final-eq_top views-eq_top top-place-ci early-eq_top \
@@ -30,7 +30,7 @@ TOP_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tc
 
 # Top synthesis, with the tile a black box timed by its slow view
 $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/eq_tile_ss.lib tools/synth.tcl tools/tools.mk \
-		flow/common/platform.tcl FORCE
+		flow/common/platform.tcl flow/common/outlines.tcl FORCE
 	$(stamp)
 
 $(TOP)/synth.v: $(TOP)/stamps/synth.sha

@@ -190,8 +190,10 @@ proc limit_routing_layers {} {
 # Floorplan
 # Two rows of eight tiles with plain channels between them. The south strip,
 # north strip and west column are sized from the cells that they hold at the
-# strip utilization, and the west column then grows until the block is twice
-# as wide as it is tall. Tile corners go on a grid of whole sites and M5
+# strip utilization. On the release outline the west column then grows until
+# the block is twice as wide as it is tall; on the compact outline, whose
+# tiles make the array and strips about 2:1 by themselves, it keeps its least
+# width (the outline table, flow/common/outlines.tcl). Tile corners go on a grid of whole sites and M5
 # tracks in x (0.432 um) and whole rows and M4 tracks in y (2.16 um).
 # Regions hold the registers and clock gates of each column's two tile links
 # at the foot of the south strip, and those of the west column's units in a
@@ -201,7 +203,7 @@ set tile_rows 2
 set channel 10.0
 set tile_halo 1.08
 set core_margin 1.08
-set block_aspect 2.0
+set block_aspect $outline_block_aspect
 set strip_utilization 0.5
 set south_strip_least 12.96
 set north_strip_least 6.48
@@ -286,7 +288,11 @@ set scan_repeater [expr {$grade eq "g17" ? "BUFx16f_ASAP7_75t_SL" : "INVx13_ASAP
 set scan_repeater_even [expr {$grade ne "g17"}]
 set scan_repeater_first 4.0
 set scan_repeater_step 120.0
-set scan_west_lane 70.0
+# The chains' lane up the west column stands 16.4 um west of the tile array:
+# clear of the west units' register band beside the array (5.6 um wide on
+# both outlines) and its halo, and on the release outline at x = 70 um,
+# where it was first placed. place_detail takes it from the placed tiles.
+set scan_west_lane_offset 16.4
 
 # Clock tree
 # The compute clock runs from its west pin along the south strip to the
