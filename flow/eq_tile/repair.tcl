@@ -31,12 +31,47 @@ proc buffers_behind {buffer} {
     return $found
 }
 
+# Inverter pairs that timing-driven placement put there are taken out, and
+# the port buffer is tied to the net before them. The second inverter of a
+# pair drives only the port buffer; the first may drive other logic as well,
+# and then stays for it. On the compact outline, placement's rebuffering
+# took scan_out[3] from its flop through a functional inverter and one of
+# its own.
+proc inverter_pairs_behind {buffer} {
+    set taken {}
+    while 1 {
+        set net [[$buffer findITerm A] getNet]
+        set second [driver $net]
+        if {$second eq "" || ![string match INV* [[$second getMaster] getName]]} break
+        set middle [[$second findITerm A] getNet]
+        set first [driver $middle]
+        if {$first eq "" || ![string match INV* [[$first getMaster] getName]]} break
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
+        set source [[$first findITerm A] getNet]
+        lappend taken [$second getName]
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $net
+        if {[llength [$middle getITerms]] == 1 && [llength [$middle getBTerms]] == 0} {
+            lappend taken [$first getName]
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $middle
+        }
+        [$buffer findITerm A] connect $source
+    }
+    return $taken
+}
+
 set block [ord::get_db_block]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port "scan_out\[$chain\]"
     set buffer [driver [[$block findBTerm $port] getNet]]
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
         error "repair: $port has no port buffer"
+    }
+    set pairs [inverter_pairs_behind $buffer]
+    if {[llength $pairs]} {
+        puts "repair: $port: took out [llength $pairs] inverters before its port buffer: $pairs"
     }
     set between [buffers_behind $buffer]
     if {[llength $between]} {
