@@ -23,9 +23,18 @@ TOP_FINAL_NETLIST := $(TOP)/final.v
 TOP_SETTINGS := $(wildcard flow/common/*.tcl flow/eq_top/*.tcl)
 
 # Options of the checks, from the specification's scan and floorplan plans
-# Every grade keeps the tile's released outline; the grade that sized it at
-# 58% utilization is held to that plan, and another reports its own.
-TILE_OUTLINE := --outline 57.402 137.160 $(if $(GRADE_SUFFIX),--kept-outline)
+# The tile's die comes from the outline table. Every grade keeps its
+# outline's tile; the grade that sized it at 58% utilization is held to that
+# plan, and another reports its own. The compact block is also held to a
+# west column of its least width, which its settings give.
+OUTLINE_TILE_DIE := $(shell echo 'set env(OUTLINE) $(OUTLINE); source flow/common/outlines.tcl; \
+	puts "$$outline_tile_die_width $$outline_tile_die_height"' | tclsh)
+ifeq ($(words $(OUTLINE_TILE_DIE)),2)
+else
+$(error the outline table gives no tile die for OUTLINE=$(OUTLINE): '$(OUTLINE_TILE_DIE)')
+endif
+TILE_OUTLINE := --outline $(OUTLINE_TILE_DIE) $(if $(GRADE_SUFFIX),--kept-outline)
+TOP_OUTLINE := $(if $(OUTLINE_SUFFIX),--least-west-column)
 TILE_SCAN := --level eq_tile --chains clk:0-7
 TOP_SCAN := --level eq_top --chains clk:0-4,hclk:5 --shortest hclk \
 	--unscanned '^u_reset_sync[./]' --synchronizer '^(.*)[./](first|second)_stage' \
@@ -33,7 +42,8 @@ TOP_SCAN := --level eq_top --chains clk:0-4,hclk:5 --shortest hclk \
 
 CI_STEPS := bench-tile bench-top bench-gates tile-place tile-equiv tile-early top-synth top-early \
 	vt-tile vt-top floorplan-tile scan-tile reset-xcheck selftest selftest-tile selftest-top \
-	tile-place-g19 tile-early-g19 top-synth-g19 top-early-g19
+	tile-place-g19 tile-early-g19 top-synth-g19 top-early-g19 \
+	tile-place-compact tile-early-compact top-synth-compact top-early-compact
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) checks bench-gates
 
@@ -105,6 +115,21 @@ ci-top-early-g19: ci-top-synth-g19
 	@$(CI_STEP) top-early-g19 --after top-synth-g19 -- signoff run signoff/eq_top_g19.toml --early $(BUILD)/eq_top_g19/synth.v \
 	    -j $(THREADS) --out $(CI_DIR)/top-early-g19
 
+# The compact outline's constraints and taps, likewise in folders of its own
+ci-tile-place-compact:
+	@$(CI_STEP) tile-place-compact -- $(MAKE) --no-print-directory OUTLINE=compact tile-place-ci
+
+ci-tile-early-compact: ci-tile-place-compact
+	@$(CI_STEP) tile-early-compact --after tile-place-compact -- signoff run signoff/eq_tile_compact.toml --early \
+	    $(BUILD)/eq_tile_compact/8_place_global.def -j $(THREADS) --out $(CI_DIR)/tile-early-compact
+
+ci-top-synth-compact: ci-tile-place-compact
+	@$(CI_STEP) top-synth-compact --after tile-place-compact -- $(MAKE) --no-print-directory OUTLINE=compact top-synth views-eq_tile
+
+ci-top-early-compact: ci-top-synth-compact
+	@$(CI_STEP) top-early-compact --after top-synth-compact -- signoff run signoff/eq_top_compact.toml --early \
+	    $(BUILD)/eq_top_compact/synth.v -j $(THREADS) --out $(CI_DIR)/top-early-compact
+
 # The project's own checks
 ci-vt-tile: ci-tile-place
 	@$(CI_STEP) vt-tile --pending --after tile-place -- $(PYTHON) checks/vt_mix.py --def $(TILE_PLACED_DEF) --level eq_tile
@@ -131,10 +156,11 @@ ci-selftest-top: ci-top-synth
 	@$(CI_STEP) selftest-top --after top-synth -- $(PYTHON) checks/selftest.py --lef $(KIT_LEFS) --top-netlist $(TOP_NETLIST) --out $(CI_DIR)/selftest-top
 
 # The same checks on the finished layouts, for a whole sign-off run
-# A grade other than g17 has its own folder, and its checks' names, by which
-# a row in signoff/pending names them, end in the grade
-CHECKS_DIR := $(BUILD)/checks$(GRADE_SUFFIX)
-CHECK_TAG := $(if $(GRADE_SUFFIX),-$(GRADE))
+# A grade other than g17 or an outline other than release has its own folder,
+# and its checks' names, by which a row in signoff/pending names them, end in
+# the grade or outline
+CHECKS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
+CHECK_TAG := $(if $(LEVEL_SUFFIX),-$(VARIANT))
 CHECK_STEP := checks/ci_step.sh $(CHECKS_DIR) run
 CHECKS := $(addsuffix $(CHECK_TAG),vt-tile vt-top floorplan-tile floorplan-abstract floorplan-top scan-tile scan-top \
 	shift-tile shift-top reset-xcheck)
@@ -145,7 +171,7 @@ checks:
 	@$(CHECK_STEP) vt-top$(CHECK_TAG) --pending -- $(PYTHON) checks/vt_mix.py --def $(TOP_FINAL_DEF) --hard eq_tile --level $(TOP_LEVEL)
 	@$(CHECK_STEP) floorplan-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py tile --def $(TILE_FINAL_DEF) --floorplan-def $(TILE_SWAPPED_DEF) --lef $(KIT_LEFS) --settings $(TILE_SETTINGS) $(TILE_OUTLINE)
 	@$(CHECK_STEP) floorplan-abstract$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py tile-abstract --def $(TILE_FINAL_DEF) --abstract $(TILE_ABSTRACT) --lef $(KIT_LEFS)
-	@$(CHECK_STEP) floorplan-top$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py top --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) --settings $(TOP_SETTINGS)
+	@$(CHECK_STEP) floorplan-top$(CHECK_TAG) --pending -- $(PYTHON) checks/floorplan.py top --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) --settings $(TOP_SETTINGS) $(TOP_OUTLINE)
 	@$(CHECK_STEP) scan-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_chains.py --def $(TILE_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_SCAN)
 	@$(CHECK_STEP) scan-top$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_chains.py --def $(TOP_FINAL_DEF) --lef $(KIT_LEFS) $(TILE_ABSTRACT) $(TOP_SCAN)
 	@$(CHECK_STEP) shift-tile$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_shift.py --netlist $(TILE_FINAL_NETLIST) --top eq_tile \

@@ -2,6 +2,7 @@
 # Floorplan of the tile and of the block
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -12,7 +13,7 @@ import layout
 TILE_UTILIZATION_PCT = 58.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 BLOCK_ASPECT = 2.0
-ASPECT_TOLERANCE = 0.2
+ASPECT_TOLERANCE = 0.1
 CHANNEL_MAX_UM = 12.0
 TILE_ROWS, TILE_COLUMNS = 2, 8
 
@@ -264,8 +265,7 @@ def check_top(arguments, library, report):
     aspect = width / height
     report.expect(rectangular, f"block outline {width:.2f} x {height:.2f} um, a rectangle",
                   f"block outline has {len(design.die)} corners, not a rectangle")
-    report.info(f"aspect tolerance {ASPECT_TOLERANCE:g}: the plan asks for about 2:1, and the "
-                "west column may widen the block")
+    report.info(f"aspect tolerance {ASPECT_TOLERANCE:g}: the specification asks for 1.9:1 to 2.1:1")
     report.expect(abs(aspect - BLOCK_ASPECT) <= ASPECT_TOLERANCE,
                   f"aspect {aspect:.3f}:1, planned {BLOCK_ASPECT:g}:1",
                   f"aspect {aspect:.3f}:1 is not {BLOCK_ASPECT:g}:1 +-{ASPECT_TOLERANCE:g}")
@@ -298,7 +298,10 @@ def check_top(arguments, library, report):
     check_array(design, boxes, report)
     check_pin_sides(design, TOP_SIDES, report)
     check_keep_outs(design, library, tiles, boxes, report)
-    check_routing_layers(read_settings(arguments.settings), "M7", report)
+    settings = read_settings(arguments.settings)
+    check_routing_layers(settings, "M7", report)
+    if arguments.least_west_column:
+        check_west_column(design, library, tiles, boxes, settings, report)
 
 
 def check_array(design, boxes, report):
@@ -331,6 +334,78 @@ def check_array(design, boxes, report):
                   f"channels {min(gaps):.2f} to {max(gaps):.2f} um, at most {CHANNEL_MAX_UM:g}",
                   f"channels run from {min(gaps):.2f} to {max(gaps):.2f} um, "
                   f"limit 0 to {CHANNEL_MAX_UM:g}")
+
+
+def setting(text, name):
+    match = re.search(r"^\s*set\s+" + name + r"\s+([0-9.]+)\s*$", text, re.M)
+    if not match:
+        raise ValueError(f"the flow's settings give no value of {name}")
+    return float(match.group(1))
+
+
+def check_west_column(design, library, tiles, boxes, settings, report):
+    """West column no wider than the least width or what its cells and pins need."""
+    least = setting(settings, "west_column_least")
+    utilization = setting(settings, "strip_utilization")
+    grid = setting(settings, "x_grid")
+    halo = setting(settings, "tile_halo")
+    margin = setting(settings, "core_margin")
+    pin_step = setting(settings, "west_pin_step")
+    die, _ = box_of(design)
+    array_west = min(box[0] for box in boxes.values())
+    core_west = die[0] + round(margin * design.units)
+    core_height = design.microns(die[3] - die[1]) - 2 * margin
+    width = design.microns(array_west - core_west) - halo
+    report.info(f"west column {width:.2f} um wide and {core_height:.2f} um tall, least width "
+                f"{least:g} um, strip utilization {utilization:g}")
+
+    # Sort the column's cells
+    tile_names = {component.name for component in tiles.values()}
+    areas = {"repeaters and clock buffers": 0.0, "logic and registers": 0.0,
+             "taps, fill and decaps": 0.0}
+    counts = dict.fromkeys(areas, 0)
+    for name, component in design.components.items():
+        if name in tile_names or component.status not in ("PLACED", "FIXED"):
+            continue
+        macro = library.macro(component.master)
+        box = layout.component_box(component, round(macro.width * design.units),
+                                   round(macro.height * design.units))
+        if box[2] > array_west - round(halo * design.units):
+            continue
+        if layout.is_physical(component.master):
+            kind = "taps, fill and decaps"
+        elif layout.is_pass_through(component.master):
+            kind = "repeaters and clock buffers"
+        else:
+            kind = "logic and registers"
+        areas[kind] += macro.width * macro.height
+        counts[kind] += 1
+    for kind in areas:
+        report.info(f"west column holds {counts[kind]} {kind} in {areas[kind]:.1f} um2")
+    if counts["logic and registers"] + counts["repeaters and clock buffers"] == 0:
+        report.fail("no cell of the top stands in the west column")
+        return
+    placed = areas["logic and registers"] + areas["repeaters and clock buffers"]
+    need = placed / utilization / core_height
+    allowed = math.ceil(max(least, need) / grid - 1e-9) * grid
+    report.expect(width <= allowed + 0.0005,
+                  f"west column {width:.2f} um, within the {allowed:.2f} um that its least width "
+                  f"and its {placed:.1f} um2 of cells at {utilization:g} need",
+                  f"west column {width:.2f} um is wider than the {allowed:.2f} um that its least "
+                  f"width and its {placed:.1f} um2 of cells at {utilization:g} need")
+
+    # Pins on the west edge at their pitch
+    pins = 0
+    for port in design.ports.values():
+        if port.use in ("POWER", "GROUND"):
+            continue
+        box = design.port_box(port)
+        if box is not None and "west" in sides_touched(box, die, 1):
+            pins += 1
+    span = pins * pin_step
+    report.expect(0 < span <= core_height,
+                  f"{pins} west pins at {pin_step:g} um take {span:.1f} um of the {core_height:.2f} um edge",
+                  f"{pins} west pins at {pin_step:g} um need {span:.1f} um of a {core_height:.2f} um edge")
 
 
 def overlaps(box, other):
@@ -397,6 +472,9 @@ def main():
     parser.add_argument("--kept-outline", action="store_true",
                         help="the grade keeps the released outline (--outline) and its "
                              "utilization is reported rather than held to the plan")
+    parser.add_argument("--least-west-column", action="store_true",
+                        help="hold the block's west column to its least width, or to what its "
+                             "cells need at the strip utilization, as on the compact outline")
     arguments = parser.parse_args()
 
     report = layout.Report(f"floorplan {arguments.level}")

@@ -279,6 +279,19 @@ def sample_tests(test, lefs):
         path = test.write("top_" + re.sub(r"\W+", "_", label) + ".def", text)
         test.bad(f"floorplan top, {label}", top_floorplan(path), expected, good)
 
+    # West column at its least width, as on the compact outline
+    def west_settings(least):
+        return test.write(f"top_settings_west_{least:g}.tcl", samples.top_settings() + (
+            f"set west_column_least {least}\nset strip_utilization 0.5\nset x_grid 0.432\n"
+            "set tile_halo 1.08\nset core_margin 1.08\nset west_pin_step 0.384\n"))
+
+    least_column = [floorplan, "top", "--def", top_def, "--lef", *block_lefs, "--least-west-column",
+                    "--settings"]
+    good = test.good("floorplan top, west column at its least width",
+                     least_column + [west_settings(57.888)])
+    test.bad("floorplan top, west column padded past its least width",
+             least_column + [west_settings(21.6)], "is wider than the", good)
+
     # Tile chains
     def tile_scan(def_path):
         return [scan, "--def", def_path, "--lef", *lefs, "--level", "eq_tile",
