@@ -1,5 +1,5 @@
 # Covellite-EQ block sign-off
-include = ["signoff/eq_top.limits.toml", "signoff/eq_top.common.toml"]
+include = ["signoff/eq_top.limits.toml", "signoff/eq_top.common.toml", "signoff/eq_top.bumps.toml"]
 design = "design.json"
 
 # The tile's views as the top's flow copies them (make tile-views-eq_top);

@@ -1,5 +1,5 @@
 # Covellite-EQ block sign-off, compact outline (941 ps)
-include = ["signoff/eq_top_compact.limits.toml", "signoff/eq_top.common.toml"]
+include = ["signoff/eq_top_compact.limits.toml", "signoff/eq_top.common.toml", "signoff/eq_top_compact.bumps.toml"]
 design = "designs/eq_top_compact.json"
 
 # The tile's views as the top's flow copies them (make OUTLINE=compact tile-views-eq_top);

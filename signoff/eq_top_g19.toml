@@ -1,5 +1,5 @@
 # Covellite-EQ block sign-off, 19 GBd grade (842 ps)
-include = ["signoff/eq_top_g19.limits.toml", "signoff/eq_top.common.toml"]
+include = ["signoff/eq_top_g19.limits.toml", "signoff/eq_top.common.toml", "signoff/eq_top.bumps.toml"]
 design = "designs/eq_top_g19.json"
 
 # The tile's views as the top's flow copies them (make GRADE=g19 tile-views-eq_top);

@@ -146,3 +146,13 @@ signoff-slack-eq_top: $(TOP)/final.odb tile-views-eq_top
 
 clean-eq_top:
 	rm -rf $(TOP)
+
+# Supply bump feed points of the outline, from the block's final layout
+# The sign-off configurations of the outline's levels include the file.
+BUMPS := signoff/eq_top$(OUTLINE_SUFFIX).bumps.toml
+BUMP_LEVELS := $(if $(OUTLINE_SUFFIX),the compact outline (eq_top_compact),the release outline (eq_top, eq_top_g19))
+
+.PHONY: bumps
+bumps: $(TOP)/final.odb
+	python3 flow/eq_top/bumps.py --def $(TOP)/final.def --levels '$(BUMP_LEVELS)' > $(BUMPS).new
+	mv $(BUMPS).new $(BUMPS)
