@@ -115,3 +115,120 @@ Bench runs are named by their plusarg (``+test=NAME``).
        whose own symbol is the first, with the new frame's code. The held
        code is taken at every strobe, also while the tile is off.
      - ``modes`` (switch-on in mid-frame, bit for bit)
+
+Compact outline
+---------------
+
+The compact outline of release 1.2 changes the floorplan's structure, so
+its plan (Covellite-EQ specification, Floorplan, Compact outline) was
+reviewed before its layouts were judged. One reviewer was given only the
+specification with the changed plan and the project's requirements, and
+worked every size through again. The plan's own budget had found three cases
+first: the nearer height step of 129.6 um over the block's limit, the tile
+scan lane at a fixed x = 70 um landing on ``u_tile_0``, and the row grid
+squeezing the north strip at some tile heights. The plan covers all three,
+and the rows below give the review's findings, with the plan's text as it
+now reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The top's M6 tracks (16 nm + 64 nm steps from the block's origin) do
+       not line up with the tiles' M6 bands. The south row stands a quarter
+       track off them and the north row, 136.08 um higher, half a track. Where
+       a tile has a wire beside a band, the top can use 29 of the band's 30
+       tracks.
+     - Moderate
+     - No change. The release block's two rows both stand a quarter track
+       off, so they also give 29 tracks where a tile wire borders a band, and
+       the compact tile loses no track against the release. Lining both rows
+       up would take a row pitch of a multiple of 8.64 um (a channel of 11.88
+       um and a block of 171,552 um2), which no route needed. The tile's
+       abstract obstructs M6 only at its own shapes, so the top can use
+       every free track between them.
+     - Global route of ``eq_top_compact`` in run 22: M6 at 7.7% of its
+       resource, no overflow on any layer, and no violation after detailed
+       routing; the sign-off's routing and DRC checks
+   * - C2
+     - The west column is 20.74 um wide, under its least width of 21.6 um,
+       because the first tile's corner goes to the nearest grid point.
+     - Minor
+     - The plan now says that the least width applies before the tile
+       corners go on the grid, as on the release outline, and what the 20.74
+       um holds. The floorplan check holds the column to at most its least
+       width or its cells' need.
+     - ``checks/floorplan.py top --least-west-column`` in ``make
+       OUTLINE=compact checks``, and its selftest on a padded column
+   * - C3
+     - The plan's height formula counted one halo where the layout has two,
+       and its example of a squeezed north strip (a die 129.33 um tall)
+       cannot occur with 5.4 um steps.
+     - Minor
+     - Formula corrected to 38.08 + 2h um (ideal height 126.8 um, the same
+       choice of 23 steps). The example stays as the reason for the check.
+     - The floorplan check of both strips' least heights on the placed and
+       routed block (south 12.96 um, north 7.56 um in run 22), and its
+       selftest with a north strip under its least
+   * - C4
+     - At the least west column, the 24-step tile gives a block of 1.92:1 and
+       170,750 um2, within the limits, so the plan's reason for rejecting it
+       was wrong.
+     - Minor
+     - The table gives both blocks and takes 23 steps as the smaller block
+       nearer 2:1.
+     - The table of the plan
+   * - C5
+     - The block's limit of 172,000 um2 had no source in the plan.
+     - Minor
+     - Stated once in the plan. It is the derivative's locked limit.
+     - The sign-off's ``goals`` check of ``eq_top_compact`` (die area)
+   * - C6
+     - The array grows from about 530 to 568 um in x, so the broadcasts from
+       ``global_config`` to the links, the replies and the clock trunk run
+       about 38 um further, while the AHB-Lite and north-row feed paths get
+       shorter and may expose hold at FF.
+     - Moderate
+     - No change to the plan: the constraints are unchanged and the layout is
+       timed at SS and FF in both modes. The path classes are compared with
+       the release block's in the run record.
+     - Flat timing and the timing gap by path class of run 22 against the
+       release layouts, and the sign-off's setup and hold at SS and FF
+   * - C7
+     - The west column's cell table did not match the unit table, and the
+       least width of 21.6 um was not derived.
+     - Minor
+     - The table counts the cells that stand in the column of the routed
+       compact block, which differ from the units' synthesis because some of
+       their logic is placed east of the column. The least width is given by
+       its parts.
+     - ``checks/floorplan.py top --least-west-column``, which prints the
+       column's cells by kind
+   * - C8
+     - The tile pin pitches of 0.470 and 1.794 um are not whole M5 tracks.
+     - Minor
+     - The plan now says that the pins are spread over the edge less 1.5 um
+       at each end, each on its nearest track, as on the release tile.
+     - The floorplan check of the tile's pin sides, and the pins stage's log
+   * - C9
+     - The lane offset of 16.4 um did not follow from the release column of
+       84.9 um, which gives 17.06 um.
+     - Minor
+     - The offset is taken from the release block's placed array at x = 86.4
+       um, and the plan says so. The layout places the lane from the placed
+       tiles.
+     - The block's detailed placement log (lane at x = 6.496 um in run 22;
+       x = 70.000 um on the release block, whose layouts are unchanged)
+   * - C10
+     - Aspects were quoted on mixed bases, the compact M6 share was given
+       twice, and the 5.4 um height step was not explained.
+     - Minor
+     - Aspects are given on the core, the M6 share once, and the step as 20
+       rows, as for the release tile.
+     - The plan's text

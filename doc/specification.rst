@@ -621,8 +621,114 @@ spare area takes the repeaters of the scan and AHB wires.
      - ``ahb_slave``, ``cfg_crossing``, ``global_config``, the reset
        synchronizers
    * - Block
-     - Rectangle near 2:1; samples on the south edge, symbols on the north,
-       AHB-Lite, clocks, resets and scan on the west
+     - Rectangle of 1.9:1 to 2.1:1; samples on the south edge, symbols on
+       the north, AHB-Lite, clocks, resets and scan on the west
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds a derivative of the 17 GBd grade with another outline. Its
+RTL, ``TAPS``, ports, pin order along each edge, clocks and constraints are
+those of the release outline. Only the tile's shape changes, and with it the
+block's. The release tile's core is 2.44 times as tall as wide, so its array
+with the strips comes to only 1.8:1, and the west column is padded to bring
+the block to 2:1. The compact tile is shaped so that the array and strips
+reach about 2:1 by themselves and the west column keeps its least width. The
+derivative's limits are 7,881 um2 for the tile's die, as before, and 172,000
+um2 for the block's, 10% under the release block's 190,814 um2.
+
+The tile's core holds the same 4,329 um2 of cells at 58% utilization, 7,464
+um2 of rows. With a core of w x h um, the block's width is 112.12 + 8w um
+(two core margins of 1.08 um, the least west column of 21.6 um, the halo of
+1.08 um, seven channels of 10 um and eight tile margins of 2.16 um) and its
+height 38.08 + 2h um (two tile margins, the channel between the rows, the
+south strip of 12.96 um, the north strip of 6.48 um, a halo on each side of
+the array and two core margins). Setting the width to twice the height, with
+wh = 7,464 um2, gives an ideal core height of 126.8 um. The height is taken
+in whole 5.4 um steps of 20 rows, as for the release tile, and the two
+nearest steps give these blocks at the least west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile core
+     - Tile die
+     - Block die
+     - Block area
+     - Result
+   * - 57.564 x 129.600 um (24 steps)
+     - 59.724 x 131.760 um
+     - 572.832 x 298.080 um
+     - 170,750 um2
+     - 1.92:1, within the limits but further from 2:1. Under the release
+       rule, which pads the west column to 2:1, it would be 596.160 x
+       298.080 um (177,703 um2), over the block's limit
+   * - 60.048 x 124.200 um (23 steps, 1,112 sites)
+     - 62.208 x 126.360 um (7,861 um2)
+     - 592.704 x 287.280 um
+     - 170,272 um2
+     - 2.06:1, the smaller block and the nearer to 2:1
+
+The compact tile's core is therefore 60.048 x 124.200 um at 58.05%
+utilization, 2.07 times as tall as wide. Its south and north pins are spread
+over the edge less 1.5 um at each end, each on its nearest M5 track, in the
+release order: the 126 south pins about 0.470 um apart and the 33 symbol pins
+about 1.794 um apart. Its 22 M6 bands give the top 660 of the 1,974 M6 tracks
+over each tile (see Layers and power).
+
+The block keeps the rules of the table above. Its tile corners go on the
+nearest point of the grid of 0.432 um in x and 2.16 um in y. Every tile die
+height of whole 5.4 um steps is a multiple of 1.08 um, and with an odd step
+count, as 126.36 um is, the channel between the rows stays at 9.72 um and
+the north strip at 7.56 um. The floorplan check holds both strips to their
+least heights on the placed block, since other heights can squeeze the north
+strip: the budget once taken for a die height of 129.33 um (471 rows, not a
+whole number of steps) left a channel of 11.07 um and a north strip of 4.59
+um, under its least of 6.48 um.
+
+The column's least width of 21.6 um is set before the tile corners go on the
+grid, which takes it to 20.74 um from the core's edge to the tiles' halo.
+From the array west, it holds the tiles' halo (1.08 um), the west units'
+register band (5.6 um), room for their other logic and the AHB-Lite
+repeaters, the tile scan lane 16.4 um west of the array, and about 5 um more
+for the lane's repeaters and the port buffers at the edge. The lane's offset
+is that of the release block, whose lane stands at x = 70 um, 16.4 um west of
+its array at x = 86.4 um. Placed from a fixed coordinate, the lane would land
+on ``u_tile_0`` (x = 22.9 to 85.1 um), and the repeaters of the west chains,
+the paths with the least slack in the release block, would be legalized far
+from their planned places. The 371 west pins at 0.384 um take 142.5 um of the
+285.12 um edge. The table counts the cells that stand in the column of the
+routed compact block of run 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area
+   * - Cells of ``ahb_slave``, ``cfg_crossing``, ``global_config`` and
+       ``reset_sync``, and the glue that synthesis flattened beside them
+     - 454
+     - 141.4 um2
+   * - Tile scan repeaters in the lane
+     - 156
+     - 50.0 um2
+   * - Port, AHB-Lite and other repeaters
+     - 701
+     - 60.4 um2
+   * - Hold buffers
+     - 81
+     - 5.0 um2
+   * - Clock cells: the root and the west tap of the ``clk`` trunk, and
+       the ``hclk`` tree
+     - 34
+     - 6.2 um2
+   * - Taps and end caps
+     - 2,008
+     - 58.6 um2
+
+At the strip utilization of 50%, the 263 um2 of logic, repeaters and clock
+cells need a column 1.8 um wide, so the least width sets it.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -644,7 +750,8 @@ Layers and power
 In the tile, M6 repeats every 5.76 um: a band of 1.92 um (30 of the 90
 tracks) is left free for the top, and the rest carries the tile's own M6
 signals and its VDD and VSS straps. The 24 bands give the top 720 of the
-2,143 M6 tracks over each tile, a third.
+2,143 M6 tracks over each tile, a third, and the compact tile's 22 bands give
+660 of its 1,974.
 
 The static IR drop limit of 3% per rail is shared out as 1.0% in the tile,
 from its M6 pins to its cells, and 2.0% in the top, from its M9 feed points to
