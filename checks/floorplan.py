@@ -394,6 +394,20 @@ def check_west_column(design, library, tiles, boxes, settings, report):
                   f"west column {width:.2f} um is wider than the {allowed:.2f} um that its least "
                   f"width and its {placed:.1f} um2 of cells at {utilization:g} need")
 
+    # Strips south and north of the array at their least heights
+    south_least = setting(settings, "south_strip_least")
+    north_least = setting(settings, "north_strip_least")
+    core_south = die[1] + round(margin * design.units)
+    core_north = die[3] - round(margin * design.units)
+    south = design.microns(min(box[1] for box in boxes.values()) - core_south) - halo
+    north = design.microns(core_north - max(box[3] for box in boxes.values())) - halo
+    report.expect(south >= south_least - 0.0005,
+                  f"south strip {south:.2f} um, at least {south_least:g}",
+                  f"south strip {south:.2f} um is under its least of {south_least:g} um")
+    report.expect(north >= north_least - 0.0005,
+                  f"north strip {north:.2f} um, at least {north_least:g}",
+                  f"north strip {north:.2f} um is under its least of {north_least:g} um")
+
     # Pins on the west edge at their pitch
     pins = 0
     for port in design.ports.values():

@@ -280,10 +280,11 @@ def sample_tests(test, lefs):
         test.bad(f"floorplan top, {label}", top_floorplan(path), expected, good)
 
     # West column at its least width, as on the compact outline
-    def west_settings(least):
-        return test.write(f"top_settings_west_{least:g}.tcl", samples.top_settings() + (
+    def west_settings(least, north=1.08):
+        return test.write(f"top_settings_west_{least:g}_{north:g}.tcl", samples.top_settings() + (
             f"set west_column_least {least}\nset strip_utilization 0.5\nset x_grid 0.432\n"
-            "set tile_halo 1.08\nset core_margin 1.08\nset west_pin_step 0.384\n"))
+            "set tile_halo 1.08\nset core_margin 1.08\nset west_pin_step 0.384\n"
+            f"set south_strip_least 1.08\nset north_strip_least {north}\n"))
 
     least_column = [floorplan, "top", "--def", top_def, "--lef", *block_lefs, "--least-west-column",
                     "--settings"]
@@ -291,6 +292,8 @@ def sample_tests(test, lefs):
                      least_column + [west_settings(57.888)])
     test.bad("floorplan top, west column padded past its least width",
              least_column + [west_settings(21.6)], "is wider than the", good)
+    test.bad("floorplan top, north strip under its least height",
+             least_column + [west_settings(57.888, 100.0)], "is under its least of", good)
 
     # Tile chains
     def tile_scan(def_path):
