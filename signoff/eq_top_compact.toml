@@ -30,7 +30,7 @@ synth = "build/eq_top_compact/synth.v"
 def = "build/eq_top_compact/final.def"
 gds = "build/eq_top_compact/final.gds"
 
-# Each tile draws 5.13 mW, the power of the grade's tile in its own whole run
-# on the workload at TT.
+# Each tile draws 5.12 mW, the power of the compact tile in its own whole run
+# on the workload at TT (run 22).
 [power]
-macro_mw.eq_tile = 5.13
+macro_mw.eq_tile = 5.12

@@ -152,7 +152,13 @@ clean-eq_top:
 BUMPS := signoff/eq_top$(OUTLINE_SUFFIX).bumps.toml
 BUMP_LEVELS := $(if $(OUTLINE_SUFFIX),the compact outline (eq_top_compact),the release outline (eq_top, eq_top_g19))
 
+# The compact block's centred rows put each VDD bump's feed points above the
+# M8 VDD strap under its pad, and the sign-off's static IR analysis then
+# read 2.36% on VDD against 1.29% on VSS. Its rows stand between the M8
+# pairs instead, where the analysis read 1.24% and 1.30%.
+BUMP_OPTIONS := $(if $(OUTLINE_SUFFIX),--rows-on-m8-pairs)
+
 .PHONY: bumps
 bumps: $(TOP)/final.odb
-	python3 flow/eq_top/bumps.py --def $(TOP)/final.def --levels '$(BUMP_LEVELS)' > $(BUMPS).new
+	python3 flow/eq_top/bumps.py --def $(TOP)/final.def $(BUMP_OPTIONS) --levels '$(BUMP_LEVELS)' > $(BUMPS).new
 	mv $(BUMPS).new $(BUMPS)
