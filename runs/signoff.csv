@@ -12,6 +12,19 @@ eq_tile,setup_slack_ns,0.037114
 eq_tile,synth_cells,28165
 eq_tile,timed_endpoints,15744
 eq_tile,wire_length_um,186585
+eq_tile_compact,bench_gbaud_per_pol,17.003
+eq_tile_compact,cell_area_um2,4700.36
+eq_tile_compact,core_area_um2,7457.96
+eq_tile_compact,die_area_um2,7860.6
+eq_tile_compact,excepted_endpoints,0
+eq_tile_compact,exceptions,1
+eq_tile_compact,hold_slack_ns,0.009538
+eq_tile_compact,period_ns,0.941
+eq_tile_compact,power_mw,5.11639
+eq_tile_compact,setup_slack_ns,0.050418
+eq_tile_compact,synth_cells,28165
+eq_tile_compact,timed_endpoints,15744
+eq_tile_compact,wire_length_um,183116
 eq_tile_g19,bench_gbaud_per_pol,19.002
 eq_tile_g19,cell_area_um2,4733.94
 eq_tile_g19,core_area_um2,7457.67
@@ -39,6 +52,20 @@ eq_top,setup_slack_ns,0.034349
 eq_top,synth_cells,17087
 eq_top,timed_endpoints,26636
 eq_top,wire_length_um,565162
+eq_top_compact,bench_gbaud_per_pol,17.003
+eq_top_compact,cell_area_um2,4599.84
+eq_top_compact,core_area_um2,168376
+eq_top_compact,die_area_um2,170272
+eq_top_compact,excepted_endpoints,332
+eq_top_compact,exceptions,7
+eq_top_compact,hold_slack_ns,0.008925
+eq_top_compact,max_delays_ns,0.941
+eq_top_compact,period_ns,0.941
+eq_top_compact,power_mw,90.8171
+eq_top_compact,setup_slack_ns,0.053806
+eq_top_compact,synth_cells,17093
+eq_top_compact,timed_endpoints,26636
+eq_top_compact,wire_length_um,599569
 eq_top_g19,bench_gbaud_per_pol,19.002
 eq_top_g19,cell_area_um2,4469.97
 eq_top_g19,core_area_um2,188817
