@@ -16,7 +16,8 @@ setting that fixes them.
 Speed grades
 ------------
 
-The block comes in two speed grades: ``g17``, release 1.0's, with the
+The block comes in two speed grades, and at ``g17`` on a second, compact
+outline (see Compact outline). The grades are ``g17``, release 1.0's, with the
 compute clock at 941 ps (1.0625 GHz, 17 GBd per polarization), and ``g19``
 at 842 ps (1.1876 GHz, 19 GBd per polarization). Both have the same
 function, registers, ports, pin places, outline, supply pins and cycle
@@ -85,6 +86,79 @@ Read each grade's timing views, netlists, SPEF and SDC only from its own
 hand-off folder: the cell names (``eq_tile``, ``eq_top``) are the same in
 both, and the views of one grade do not describe the other. Each folder's
 ``MANIFEST`` names its grade and period on its third line.
+
+Compact outline
+---------------
+
+Release 1.2 adds the block on a second outline, at the 17 GBd grade only
+(``make OUTLINE=compact``, levels ``eq_tile_compact`` and
+``eq_top_compact``). Its function, registers, ports, clocks, constraints,
+port budgets, pin edges and pin order along each edge, orientation, layers
+and cycle behaviour are those of ``g17`` on the release outline, so your
+netlist, constraints and tests do not change. Its tiles are shorter and
+wider, so the block is 592.704 x 287.280 um (170,272 um2) instead of 617.760
+x 308.880 um, and the west column that the release outline pads to 2:1 keeps
+only its least width. What differs for you is below; the rest of this note
+holds for both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release outline (``g17``)
+     - Compact outline
+   * - Die, core (um)
+     - 617.760 x 308.880, core 615.600 x 306.720
+     - 592.704 x 287.280, core 590.544 x 285.120
+   * - Sample pins, south edge, M5
+     - x = 87.420 to 614.556 um
+     - x = 23.916 to 589.548 um
+   * - Symbol pins, north edge, M5
+     - x = 87.420 to 614.556 um, y = 308.880
+     - x = 23.916 to 589.548 um, y = 287.280
+   * - Compute clock, reset and top scan, west edge, M4
+     - y = 1.980 to 6.588 um
+     - The same
+   * - Tile scan chains, west edge, M4
+     - y = 6.972 to 178.236 um
+     - y = 6.972 to 167.436 um
+   * - Fabric clock, AHB-Lite and the ``hclk`` chain, west edge, M4
+     - y = 180.636 to 219.420 um
+     - y = 169.836 to 208.620 um
+   * - M9 supply straps (the supply pins)
+     - VDD and VSS pairs every 21.6 um from x = 6.48 um
+     - The same pitch and start, 28 VDD and 27 VSS straps
+   * - Supply bumps assumed by the sign-off
+     - 14 x 7, first column at x = 28.08 um, rows centred (y = 24.84 um
+       and up)
+     - 14 x 7, first column at x = 13.68 um, rows midway between an M8 VDD
+       strap and the VSS strap above it (y = 8.08 um and up),
+       ``signoff/eq_top_compact.bumps.toml``
+   * - Clock insertion, ``clk``, SS mean (``make clock-report``)
+     - 574.7 ps (run 20)
+     - 583.5 ps (run 23)
+   * - Each tile's power, workload at TT
+     - 5.13 mW (run 20)
+     - 5.12 mW (run 23)
+   * - Block power, workload at TT
+     - 90.5 mW (run 20)
+     - 90.8 mW (run 23)
+   * - Static IR drop, block (limit 2.0%), VDD / VSS
+     - 1.38% / 1.26% (run 14, unchanged since)
+     - 1.24% / 1.30% (run 23)
+   * - Hand-off folder
+     - ``build/handoff``
+     - ``build/handoff_compact``
+
+Pin pitches along each edge differ with the outline, because each tile's
+field spreads over its own column: the sample pins stand about 0.63 um apart
+and the symbol pins about 0.95 um apart under each compact tile. The LEF
+abstract of the hand-off gives every pin's place. The compact block's IR
+figure holds only for the bumps in the table. The sign-off read 2.36% on VDD
+with the rows centred on the die, so if your bumps stand elsewhere, run the
+analysis again with your feed points. Read the compact block's views, SPEF
+and SDC only from its own hand-off folder, whose ``MANIFEST`` names the
+outline on its fourth line: the cell names are the same on both outlines.
 
 Outline and orientation
 -----------------------

@@ -10,7 +10,9 @@ own ``--out``), give SIGNOFF PASS and the figures of the README's table for
 that release. From 1.1 on, a release holds both speed grades: ``make``,
 ``make handoff`` and ``make signoff`` build and sign off the 17 GBd grade
 (``eq_tile``, ``eq_top``), and the same with ``GRADE=g19`` the 19 GBd grade
-(``eq_tile_g19``, ``eq_top_g19``).
+(``eq_tile_g19``, ``eq_top_g19``). From 1.2 on, the same with
+``OUTLINE=compact`` builds and signs off the compact outline at the 17 GBd
+grade (``eq_tile_compact``, ``eq_top_compact``).
 Tags are a convenience and are not relied on: the commits below are. Later
 commits that change only documents keep a release's figures.
 
@@ -39,6 +41,13 @@ commits that change only documents keep a release's figures.
      - A second speed grade, 19 GBd at 842 ps, of the same RTL, ports, pins
        and outlines, built with ``GRADE=g19`` beside 1.0's grade, whose
        layouts and figures are unchanged.
+   * - 1.2
+     - @REL
+     - 23 (runs: Release 1.2)
+     - A derivative of the 17 GBd grade on a compact outline, built with
+       ``OUTLINE=compact`` beside release 1.1's four levels, whose layouts
+       are unchanged. Its tile is 62.208 x 126.360 um and its block
+       592.704 x 287.280 um (170,272 um2, 10.8% under the release outline's).
 
 Release 1.0
 -----------
@@ -130,3 +139,35 @@ Run 21 rebuilt release 1.1 on a replaced machine, from a fresh clone of
 and the README, with the same steps as run 20. Both grades' sign-offs gave
 SIGNOFF PASS with ``runs/signoff.csv`` unchanged, and ``--release`` passed
 at all four levels (runs: Release 1.1 rebuilt on a replaced machine).
+
+Release 1.2 was made by run 23, from a fresh clone of ``6b7cedc`` with an
+empty ``build/``: ``make``, ``make handoff``, ``make handoff-alone
+views-check`` and ``make signoff SIGNOFF_OPTIONS=--record`` for each of the
+three builds, then ``signoff run signoff/NAME.toml --release`` at the two
+compact levels on ``52db1d6``, which adds the recorded figures to ``6b7cedc``
+(runs: Release 1.2). Release 1.1's four levels did not run ``--release``
+again: their final DEF, GDS and netlists in run 23 are byte for byte those
+of release 1.1 as run 21 rebuilt it, and their recorded figures are
+unchanged.
+
+Changes since 1.1, from ``git log 5cdb14e..6b7cedc``:
+
+* The compact outline: ``flow/common/outlines.tcl`` gives each outline's
+  tile core and block aspect, ``make OUTLINE=compact`` builds the compact
+  levels into folders of their own, and ``signoff/eq_tile_compact.toml``
+  and ``signoff/eq_top_compact.toml`` sign them off with their locked
+  limits at 941 ps. ``GRADE=g19`` with ``OUTLINE=compact`` stops with a
+  message.
+* The specification plans the compact outline (Floorplan, Compact outline),
+  and the design review lists its findings C1 to C10.
+* The block's tile scan lane is placed 16.4 um west of the tile array, where
+  it was a fixed x = 70 um; the tile's repair takes placement's inverters
+  off its scan outputs. Neither changes a layout of release 1.1.
+* Each outline has its own supply bumps (``make bumps``), in a file that its
+  block configurations include; the release outline's feed points are
+  unchanged.
+* The block floorplan check holds the compact block's west column to its
+  least width and its strips to their least heights, and the aspect of
+  every block to 1.9:1 to 2.1:1, the specification's tolerance.
+* CI adds the compact levels' tile placement and early runs.
+* The RTL, the bench and its cases are as in 1.1.

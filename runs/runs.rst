@@ -373,3 +373,91 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,470
      - Release 1.1 rebuilt on a replaced machine
+   * - 22
+     - ``eq_tile_compact``
+     - ``2eabdf1``
+     - The compact outline: first layout, after one repair fix, and whole sign-off (fails only ``record``, which has no rows before a recorded run)
+     - +50.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,700
+     - The compact outline
+   * - 22
+     - ``eq_top_compact``
+     - ``2eabdf1``
+     - The compact outline: first layout and whole sign-off; IR drop 2.36% on VDD over the 2.0% share, then 1.24% with the bumps on the grid (``6b7cedc``)
+     - +53.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 4,600
+     - The compact outline
+   * - 23
+     - ``eq_tile``
+     - ``6b7cedc``
+     - Release 1.2: clean rebuild, layouts byte for byte release 1.1's, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,682
+     - Release 1.2
+   * - 23
+     - ``eq_top``
+     - ``6b7cedc``
+     - Release 1.2: clean rebuild, layouts byte for byte release 1.1's, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS, every project check passed
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - Release 1.2
+   * - 23
+     - ``eq_tile_g19``
+     - ``6b7cedc``
+     - Release 1.2: clean rebuild, layouts byte for byte release 1.1's, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS
+     - +28.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,734
+     - Release 1.2
+   * - 23
+     - ``eq_top_g19``
+     - ``6b7cedc``
+     - Release 1.2: clean rebuild, layouts byte for byte release 1.1's, whole sign-off with ``--record`` (figures unchanged), SIGNOFF PASS, every project check passed
+     - +22.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 4,470
+     - Release 1.2
+   * - 23
+     - ``eq_tile_compact``
+     - ``6b7cedc``
+     - Release 1.2: clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS, release SIGNOFF PASS
+     - +50.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 4,700
+     - Release 1.2
+   * - 23
+     - ``eq_top_compact``
+     - ``6b7cedc``
+     - Release 1.2: clean rebuild, whole sign-off with ``--record``, SIGNOFF PASS, every project check passed, release SIGNOFF PASS
+     - +53.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 4,600
+     - Release 1.2
