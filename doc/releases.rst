@@ -42,7 +42,7 @@ commits that change only documents keep a release's figures.
        and outlines, built with ``GRADE=g19`` beside 1.0's grade, whose
        layouts and figures are unchanged.
    * - 1.2
-     - @REL
+     - ``3555559``
      - 23 (runs: Release 1.2)
      - A derivative of the 17 GBd grade on a compact outline, built with
        ``OUTLINE=compact`` beside release 1.1's four levels, whose layouts
@@ -171,3 +171,12 @@ Changes since 1.1, from ``git log 5cdb14e..6b7cedc``:
   every block to 1.9:1 to 2.1:1, the specification's tolerance.
 * CI adds the compact levels' tile placement and early runs.
 * The RTL, the bench and its cases are as in 1.1.
+
+The release commit, ``3555559``, adds to ``52db1d6`` only the run record
+(runs: Release 1.2) and the documents. Between ``6b7cedc`` and ``3555559``
+only ``runs/`` and documents changed; this command prints nothing:
+
+.. code-block:: sh
+
+   git diff --stat 6b7cedc 3555559 -- rtl tb tests model constraints flow checks \
+       signoff tools Makefile design.json designs .ci
