@@ -49,6 +49,11 @@ those that ``tools/`` lists.
      - SIGNOFF PASS at both, 28 checks at the tile and 30 at the block, the
        ``record`` check among them (15 and 16 items)
 
+``.ci/run`` with an empty ``HOME``, in a second fresh clone of ``7aa79b5``
+(the release and its commit in the release list) on the same machine, ran
+the README's test command, the compact levels' tile placement and early runs
+among its steps: 27 passed, 0 failed, in about 15 minutes.
+
 Each whole sign-off ran alone on the machine at 12 cores
 (``SIGNOFF_THREADS``); the layout stages ran at their pinned 4 and 8
 threads.
