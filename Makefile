@@ -40,8 +40,27 @@ endif
 export OUTLINE
 OUTLINE_SUFFIX := $(if $(filter release,$(OUTLINE)),,_$(OUTLINE))
 
-# Each level's name and build folders end in the grade or the outline
-LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+# Engineering change orders
+# An ECO changes the function of released layouts by a script on their
+# routed databases, with its RTL and test changes as patches under eco/,
+# which make applies to a copy. make ECO=eco1 builds ECO 1, symmetric error
+# saturation, on the 17 GBd layouts of the release outline, into folders of
+# its own named after its levels eq_tile_eco1 and eq_top_eco1. It first
+# builds the released layouts that it starts from, which stay as they are.
+ECOS := eco1
+ECO ?=
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO must be one of $(ECOS), not '$(ECO)')
+endif
+ifneq ($(GRADE)-$(OUTLINE),g17-release)
+$(error ECO 1 (ECO=eco1) changes the 17 GBd layouts of the release outline only; build it without GRADE and OUTLINE)
+endif
+endif
+ECO_SUFFIX := $(if $(ECO),_$(ECO))
+
+# Each level's name and build folders end in the grade, the outline or the ECO
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)$(ECO_SUFFIX)
 VARIANT := $(patsubst _%,%,$(LEVEL_SUFFIX))
 TILE_LEVEL := eq_tile$(LEVEL_SUFFIX)
 TOP_LEVEL := eq_top$(LEVEL_SUFFIX)
@@ -49,6 +68,12 @@ TILE := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL := rtl/eq_pkg.sv rtl/clock_gate.sv rtl/config_register.sv rtl/carry_save_tree.sv \
 	rtl/tap_accum.sv rtl/tap_bank.sv rtl/fir_butterfly.sv rtl/error_unit.sv rtl/tile_input.sv \
 	rtl/delay_line.sv rtl/tile_config.sv rtl/eq_tile.sv
+
+# An ECO's tile is synthesized from the patched copy, for its proofs
+ifneq ($(ECO),)
+ECO_SOURCE := $(BUILD)/$(ECO)/src
+TILE_RTL := $(addprefix $(ECO_SOURCE)/,$(TILE_RTL))
+endif
 TILE_SDC := $(wildcard constraints/eq_tile_*.sdc) constraints/grades.sdc
 TILE_COMMON := flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_tile/settings.tcl \
 	tools/pnr_hook.tcl tools/tools.mk
@@ -95,6 +120,8 @@ $(TILE)/$(1).odb: $(TILE)/stamps/$(1).sha | $(call stage_output,$(3))
 	$$(PLACE_ROUTE) flow/eq_tile/$(2).tcl 2>&1 | tee $(TILE)/logs/$(1).log
 endef
 
+# An ECO's stages come from its own rules instead
+ifeq ($(ECO),)
 $(eval $(call tile_stage,1_floorplan,floorplan,synth))
 $(eval $(call tile_stage,2_pins,pins,1_floorplan))
 $(eval $(call tile_stage,3_bands,bands,2_pins))
@@ -119,6 +146,12 @@ $(addprefix $(TILE)/stamps/,14_route.sha 15_eco.sha final.sha): flow/common/extr
 place-eq_tile: $(TILE)/10_placed.odb
 route-eq_tile: $(TILE)/14_route.odb
 final-eq_tile: $(TILE)/final.odb $(TILE)/final.gds
+endif
+
+# Stage scripts of the release run on an ECO's layouts in a folder of its
+# own, which its rules make (eco/ECO/rules.mk)
+TILE_RUN_FOLDER := $(if $(ECO),cd $(TILE)/root &&)
+TILE_RUN_MADE := $(if $(ECO),$(TILE)/root/made)
 
 # Run the tile again from one stage on, as in make redo-eq_tile FROM=5_scan_swap
 TILE_STAGES := 1_floorplan 2_pins 3_bands 4_grid 5_scan_swap 6_place_first 7_scan_stitch \
@@ -144,17 +177,20 @@ $(TILE)/final.gds: $(TILE)/stamps/gds.sha | $(TILE)/final.odb
 	$(GDS_MERGE) --def $(TILE)/final.def --out $@ 2>&1 | tee $(TILE)/logs/gds.log
 
 # Tile views for the block, one corner a session
+# The view script copies the parasitics with their date, so the copy is
+# touched to stand after the stamp.
 $(TILE)/stamps/views.sha: $(TILE)/stamps/final.sha flow/eq_tile/views.tcl $(TILE_COMMON) $(TILE_SDC) FORCE
 	$(stamp)
 
-$(TILE)/views/eq_tile_ss.lib $(TILE)/views/eq_tile.lef $(TILE)/views/eq_tile.spef &: $(TILE)/stamps/views.sha | $(TILE)/final.odb
-	VIEW_CORNER=SS $(PLACE_ROUTE) flow/eq_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_ss.log
+$(TILE)/views/eq_tile_ss.lib $(TILE)/views/eq_tile.lef $(TILE)/views/eq_tile.spef &: $(TILE)/stamps/views.sha | $(TILE)/final.odb $(TILE_RUN_MADE)
+	($(TILE_RUN_FOLDER) VIEW_CORNER=SS $(PLACE_ROUTE) flow/eq_tile/views.tcl) 2>&1 | tee $(TILE)/logs/views_ss.log
+	touch $(TILE)/views/eq_tile.spef
 
-$(TILE)/views/eq_tile_tt.lib: $(TILE)/stamps/views.sha | $(TILE)/final.odb
-	VIEW_CORNER=TT $(PLACE_ROUTE) flow/eq_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_tt.log
+$(TILE)/views/eq_tile_tt.lib: $(TILE)/stamps/views.sha | $(TILE)/final.odb $(TILE_RUN_MADE)
+	($(TILE_RUN_FOLDER) VIEW_CORNER=TT $(PLACE_ROUTE) flow/eq_tile/views.tcl) 2>&1 | tee $(TILE)/logs/views_tt.log
 
-$(TILE)/views/eq_tile_ff.lib: $(TILE)/stamps/views.sha | $(TILE)/final.odb
-	VIEW_CORNER=FF $(PLACE_ROUTE) flow/eq_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_ff.log
+$(TILE)/views/eq_tile_ff.lib: $(TILE)/stamps/views.sha | $(TILE)/final.odb $(TILE_RUN_MADE)
+	($(TILE_RUN_FOLDER) VIEW_CORNER=FF $(PLACE_ROUTE) flow/eq_tile/views.tcl) 2>&1 | tee $(TILE)/logs/views_ff.log
 
 $(TILE)/views/eq_tile.gds: $(TILE)/final.gds
 	cp $< $@
@@ -207,6 +243,9 @@ clean-eq_tile:
 FORCE:
 
 -include flow/eq_top/rules.mk
+ifneq ($(ECO),)
+include eco/$(ECO)/rules.mk
+endif
 -include flow/common/flat_timing.mk
 -include flow/common/picture.mk
 -include flow/common/correlation.mk

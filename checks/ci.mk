@@ -11,7 +11,8 @@ KIT_LEFS := $(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef)
 
 # Layouts, netlists and settings that the checks read
-TILE_SWAPPED_DEF := $(TILE)/5_scan_swap.def
+# An ECO's tile keeps the placement of the released tile that it starts from
+TILE_SWAPPED_DEF := $(if $(ECO),$(BUILD)/eq_tile,$(TILE))/5_scan_swap.def
 TILE_PLACED_DEF := $(TILE)/8_place_global.def
 TILE_FINAL_DEF := $(TILE)/final.def
 TILE_FINAL_NETLIST := $(TILE)/final.v
@@ -163,7 +164,8 @@ CHECKS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_TAG := $(if $(LEVEL_SUFFIX),-$(VARIANT))
 CHECK_STEP := checks/ci_step.sh $(CHECKS_DIR) run
 CHECKS := $(addsuffix $(CHECK_TAG),vt-tile vt-top floorplan-tile floorplan-abstract floorplan-top scan-tile scan-top \
-	shift-tile shift-top reset-xcheck)
+	shift-tile shift-top reset-xcheck) $(if $(ECO),$(addsuffix $(CHECK_TAG),eco-abstract eco-block))
+RESET_XCHECK_DESIGN := $(if $(ECO),--design designs/$(TOP_LEVEL).json)
 
 checks:
 	@rm -rf $(CHECKS_DIR)/steps $(CHECKS_DIR)/logs
@@ -179,5 +181,10 @@ checks:
 	@$(CHECK_STEP) shift-top$(CHECK_TAG) --pending -- $(PYTHON) checks/scan_shift.py --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
 	    --top eq_top --chains scan_in:scan_out --chains tile_scan_in:tile_scan_out --clocks clk,hclk \
 	    --hold rst_n=1 --hold hresetn=1 --out $(CHECKS_DIR)/scan_shift_top
-	@$(CHECK_STEP) reset-xcheck$(CHECK_TAG) --pending -- $(PYTHON) checks/reset_xcheck.py --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/reset_xcheck
+	@$(CHECK_STEP) reset-xcheck$(CHECK_TAG) --pending -- $(PYTHON) checks/reset_xcheck.py $(RESET_XCHECK_DESIGN) --simulator "$(SIMULATE)" \
+	    --out $(CHECKS_DIR)/reset_xcheck
+ifneq ($(ECO),)
+	@$(CHECK_STEP) eco-abstract$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory eco-abstract
+	@$(CHECK_STEP) eco-block$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory eco-block
+endif
 	@checks/ci_step.sh $(CHECKS_DIR) summary $(CHECKS)

@@ -28,6 +28,12 @@ TOP_COMMON := flow/common/platform.tcl flow/common/outlines.tcl flow/common/stag
 .PHONY: tile-views-eq_top synth-eq_top top-synth place-eq_top route-eq_top final-eq_top views-eq_top top-place-ci early-eq_top \
 	signoff-eq_top signoff-slack-eq_top clean-eq_top
 
+# Stage scripts of the release run on an ECO's layouts in a folder of its
+# own, and an ECO takes the block's synthesis and stages from the release
+TOP_RUN_FOLDER := $(if $(ECO),cd $(TOP)/root &&)
+TOP_RUN_MADE := $(if $(ECO),$(TOP)/root/made)
+
+ifeq ($(ECO),)
 # Top synthesis, with the tile a black box timed by its slow view
 $(TOP)/stamps/synth.sha: $(TOP_RTL) $(TOP_SDC) $(TILE_VIEWS)/eq_tile_ss.lib tools/synth.tcl tools/tools.mk \
 		flow/common/platform.tcl flow/common/outlines.tcl FORCE
@@ -79,6 +85,7 @@ $(addprefix $(TOP)/stamps/,13_route.sha 14_eco.sha final.sha): flow/common/extra
 place-eq_top: $(TOP)/9_placed.odb
 route-eq_top: $(TOP)/13_route.odb
 final-eq_top: $(TOP)/final.odb $(TOP)/final.gds
+endif
 
 # Top GDS, streamed from the final DEF with the kit's cell layouts and the
 # tile's own GDS
@@ -96,23 +103,25 @@ $(TOP)/final.gds: $(TOP)/stamps/gds.sha | $(TOP)/final.odb
 	    2>&1 | tee $(TOP)/logs/gds.log
 
 # Block views for chip integration, one corner a session
+# The parasitics' copy is touched to stand after the stamp, as the tile's.
 TOP_VIEWS := $(TOP)/views
 $(TOP)/stamps/views.sha: $(TOP)/stamps/final.sha flow/eq_top/views.tcl $(TOP_COMMON) $(TOP_SDC) \
 		$(TILE_VIEWS)/eq_tile_tt.lib $(TILE_VIEWS)/eq_tile_ff.lib FORCE
 	$(stamp)
 
 $(TOP_VIEWS)/eq_top_ss.lib $(TOP_VIEWS)/eq_top.lef $(TOP_VIEWS)/eq_top.spef $(TOP_VIEWS)/eq_top.sdc &: \
-		$(TOP)/stamps/views.sha | $(TOP)/final.odb
+		$(TOP)/stamps/views.sha | $(TOP)/final.odb $(TOP_RUN_MADE)
 	@mkdir -p $(TOP)/logs
-	VIEW_CORNER=SS $(PLACE_ROUTE) flow/eq_top/views.tcl 2>&1 | tee $(TOP)/logs/views_ss.log
+	($(TOP_RUN_FOLDER) VIEW_CORNER=SS $(PLACE_ROUTE) flow/eq_top/views.tcl) 2>&1 | tee $(TOP)/logs/views_ss.log
+	touch $(TOP_VIEWS)/eq_top.spef
 
-$(TOP_VIEWS)/eq_top_tt.lib: $(TOP)/stamps/views.sha | $(TOP)/final.odb
+$(TOP_VIEWS)/eq_top_tt.lib: $(TOP)/stamps/views.sha | $(TOP)/final.odb $(TOP_RUN_MADE)
 	@mkdir -p $(TOP)/logs
-	VIEW_CORNER=TT $(PLACE_ROUTE) flow/eq_top/views.tcl 2>&1 | tee $(TOP)/logs/views_tt.log
+	($(TOP_RUN_FOLDER) VIEW_CORNER=TT $(PLACE_ROUTE) flow/eq_top/views.tcl) 2>&1 | tee $(TOP)/logs/views_tt.log
 
-$(TOP_VIEWS)/eq_top_ff.lib: $(TOP)/stamps/views.sha | $(TOP)/final.odb
+$(TOP_VIEWS)/eq_top_ff.lib: $(TOP)/stamps/views.sha | $(TOP)/final.odb $(TOP_RUN_MADE)
 	@mkdir -p $(TOP)/logs
-	VIEW_CORNER=FF $(PLACE_ROUTE) flow/eq_top/views.tcl 2>&1 | tee $(TOP)/logs/views_ff.log
+	($(TOP_RUN_FOLDER) VIEW_CORNER=FF $(PLACE_ROUTE) flow/eq_top/views.tcl) 2>&1 | tee $(TOP)/logs/views_ff.log
 
 $(TOP_VIEWS)/eq_top.gds: $(TOP)/final.gds
 	cp $< $@
