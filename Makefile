@@ -243,14 +243,14 @@ clean-eq_tile:
 FORCE:
 
 -include flow/eq_top/rules.mk
-ifneq ($(ECO),)
-include eco/$(ECO)/rules.mk
-endif
 -include flow/common/flat_timing.mk
 -include flow/common/picture.mk
 -include flow/common/correlation.mk
 -include flow/common/handoff.mk
 -include checks/ci.mk
+ifneq ($(ECO),)
+include eco/$(ECO)/rules.mk
+endif
 
 # Whole sign-off of every level, then the project's own checks, and flat
 # timing on the routed layouts

@@ -44,7 +44,8 @@ TOP_SCAN := --level eq_top --chains clk:0-4,hclk:5 --shortest hclk \
 CI_STEPS := bench-tile bench-top bench-gates tile-place tile-equiv tile-early top-synth top-early \
 	vt-tile vt-top floorplan-tile scan-tile reset-xcheck selftest selftest-tile selftest-top \
 	tile-place-g19 tile-early-g19 top-synth-g19 top-early-g19 \
-	tile-place-compact tile-early-compact top-synth-compact top-early-compact
+	tile-place-compact tile-early-compact top-synth-compact top-early-compact \
+	eco-sources eco-model eco-tile eco-top
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) checks bench-gates
 
@@ -131,6 +132,23 @@ ci-top-early-compact: ci-top-synth-compact
 	@$(CI_STEP) top-early-compact --after top-synth-compact -- signoff run signoff/eq_top_compact.toml --early \
 	    $(BUILD)/eq_top_compact/synth.v -j $(THREADS) --out $(CI_DIR)/top-early-compact
 
+# ECO 1: its patches applied to a copy, the patched model's tests, and its
+# levels' lock, design and bench (the tile's) on the patched RTL; the layout
+# and the rest of sign-off are left to make ECO=eco1 signoff
+ci-eco-sources:
+	@$(CI_STEP) eco-sources -- $(MAKE) --no-print-directory ECO=eco1 eco-sources
+
+ci-eco-model: ci-eco-sources
+	@$(CI_STEP) eco-model --after eco-sources -- $(PYTHON) -m unittest discover -s $(BUILD)/eco1/src/model -p 'test_*.py'
+
+ci-eco-tile: ci-eco-sources
+	@$(CI_STEP) eco-tile --after eco-sources -- signoff run signoff/eq_tile_eco1.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(CI_DIR)/eco-tile
+
+ci-eco-top: ci-eco-sources
+	@$(CI_STEP) eco-top --after eco-sources -- signoff run signoff/eq_top_eco1.toml --only lock,design -j $(THREADS) \
+	    --out $(CI_DIR)/eco-top
+
 # The project's own checks
 ci-vt-tile: ci-tile-place
 	@$(CI_STEP) vt-tile --pending --after tile-place -- $(PYTHON) checks/vt_mix.py --def $(TILE_PLACED_DEF) --level eq_tile
@@ -164,7 +182,7 @@ CHECKS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_TAG := $(if $(LEVEL_SUFFIX),-$(VARIANT))
 CHECK_STEP := checks/ci_step.sh $(CHECKS_DIR) run
 CHECKS := $(addsuffix $(CHECK_TAG),vt-tile vt-top floorplan-tile floorplan-abstract floorplan-top scan-tile scan-top \
-	shift-tile shift-top reset-xcheck) $(if $(ECO),$(addsuffix $(CHECK_TAG),eco-abstract eco-block))
+	shift-tile shift-top reset-xcheck) $(if $(ECO),$(addsuffix $(CHECK_TAG),eco-abstract eco-block eco-equiv))
 RESET_XCHECK_DESIGN := $(if $(ECO),--design designs/$(TOP_LEVEL).json)
 
 checks:
@@ -186,5 +204,6 @@ checks:
 ifneq ($(ECO),)
 	@$(CHECK_STEP) eco-abstract$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory eco-abstract
 	@$(CHECK_STEP) eco-block$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory eco-block
+	@$(CHECK_STEP) eco-equiv$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory ECO=$(ECO) eco-equiv
 endif
 	@checks/ci_step.sh $(CHECKS_DIR) summary $(CHECKS)
