@@ -232,3 +232,59 @@ now reads.
      - Aspects are given on the core, the M6 share once, and the step as 20
        rows, as for the release tile.
      - The plan's text
+
+ECO 1
+-----
+
+ECO 1 changes no architecture. Its plan (Covellite-EQ specification, ECO 1:
+symmetric error saturation) was read once for faults across the whole change:
+ordinary operation, limits and modes, and budgets. The 16 patterns of the
+released next state give exactly -7 to 7 with the gate of the plan, and no
+width downstream changes. The rows below give the three minor cases found,
+with the plan's text as it now reads. The clamp lengthens the path into bit 0
+by one or two gates, so setup at SS in the saturate stage is reported before
+and after, and hold there can only improve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The gate assumes a true D pin and one load. If synthesis stored a bit
+       inverted, the D pins carry ``~d``, and the same gate turns +7 into +6
+       and leaves -8. If the old bit-0 net fed another register that holds
+       the saturated value, that register would still see -8.
+     - Minor
+     - The ECO script reads the polarity of every error flop through the
+       squared error's cone and checks every load of the old bit-0 net before
+       it connects anything, and it picks the gate from the polarity. The
+       patched netlist is proved equal to the patched RTL before routing.
+     - The script's polarity and load checks, each seen to stop the script
+       on a planted bad input (run 24), and the proof of ``make ECO=eco1
+       eco-proof``, which also fails on the released netlist
+   * - E2
+     - An ECO route left free can lay a segment on M6 inside a band left to
+       the block. Every tile check passes, and the block shorts, since it
+       reads the released abstract.
+     - Minor
+     - The ECO's wires stay on M1 to M4. The old bit-0 wires are cut back
+       from the D pins so that the router extends them rather than routing
+       them anew, and the script stops if any wiring from V4 up differs.
+     - The tile ECO level's frozen table (V4, M5, V5 and M6 unchanged), the
+       abstract comparison ``eco-abstract``, and the block's DRC and LVS
+   * - E3
+     - The floor shift of the tap update is untouched. With ``k`` = 3 and
+       ``x`` = 1, +7 steps by 0 and -7 by -1, as -8 did, so at such a ``k``
+       the change shows only in the squared error, and a case run there
+       alone could pass on the released RTL.
+     - Minor
+     - The specification states the remaining one-LSB asymmetry. The
+       workload case runs at ``k`` = 0, where the taps and symbols differ
+       too, and every case reads the MSE registers.
+     - The patched bench's failure on the released RTL, its MSE reads, and
+       the planted fault of ``eq_tile_eco1``

@@ -160,6 +160,61 @@ analysis again with your feed points. Read the compact block's views, SPEF
 and SDC only from its own hand-off folder, whose ``MANIFEST`` names the
 outline on its fourth line: the cell names are the same on both outlines.
 
+ECO 1
+-----
+
+Release 1.3 carries ECO 1, which clamps each error component to -7 to 7
+where releases 1.0 to 1.2 clamp it to -8 to 7 (Covellite-EQ specification,
+ECO 1: symmetric error saturation). It is made on the 17 GBd layouts of the
+release outline alone (``make ECO=eco1``, levels ``eq_tile_eco1`` and
+``eq_top_eco1``, hand-off in ``build/handoff_eco1``). The 19 GBd grade and the
+compact outline keep the released clamp. The ECO adds eight cells to each
+tile and reroutes 24 of its nets on M1 to M4. The block's own database,
+its ports, pins, clocks, constraints, budgets and cycle behaviour are
+those of release 1.2, so your floorplan, routing and constraints do not
+change, but the squared error on ``err_sq`` and the MSE registers read
+other values once a component clips below -7.
+
+Against release 1.2's hand-off (run 23), the files compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Against release 1.2
+     - What you do
+   * - ``eq_tile.lef``, ``eq_top.lef``
+     - Equal by hash
+     - Nothing
+   * - ``eq_top.v``
+     - Equal by hash: the block's netlist instantiates the tiles by name
+     - Nothing; take the tile's netlist below
+   * - ``eq_top.spef``
+     - Equal but for the ``*DATE`` line
+     - Nothing
+   * - ``eq_tile.gds``, ``eq_top.gds``
+     - Differ: the tile's clamp cells and their wires
+     - Swap both
+   * - ``eq_tile.v``, ``eq_tile.spef``
+     - Differ: eight cells and the wires of 24 nets
+     - Swap both for gate-level simulation and flat timing
+   * - ``eq_tile_*.lib``, ``eq_top_*.lib``
+     - Differ in the area alone, 0.7 um2 more a tile and 11.2 um2 more for
+       the block; every timing arc is the same
+     - Swap all six, or keep release 1.2's for timing
+   * - ``eq_tile_*.sdc``
+     - Differ: the budgets count from the tile's clock arrivals on its
+       netlist and SPEF, which moved by 0.2 ps
+     - Swap them if you time the tile alone
+   * - ``eq_top_*.sdc``
+     - Equal but for the comment that names the files they were read on
+     - Nothing
+
+Read the ECO's views only from ``build/handoff_eco1``, whose ``MANIFEST``
+names its commit. A chip that mixes an ECO 1 block with a release 1.2 model
+of the equalizer sees other squared errors and, at small ``k``, other taps
+and symbols.
+
 Outline and orientation
 -----------------------
 

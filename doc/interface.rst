@@ -373,7 +373,7 @@ a register.
      - out
      - 9, 1
      - South
-     - Squared error of each valid symbol
+     - Squared error of each valid symbol, 0 to 256 (0 to 196 with ECO 1)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8

@@ -68,7 +68,7 @@ the range of an ``n``-bit signed number.
      - Rounded half up and saturated
    * - Error component ``e``
      - 4
-     - Saturated, range -8 to 7
+     - Saturated by ``sat_e`` (see Error unit)
    * - Gradient component ``g``
      - 11
      - Before the shift by ``k``
@@ -130,19 +130,24 @@ each output polarization, with ``u`` standing for ``yI`` and ``yQ`` in turn:
      - Radius-directed
      - ``p = yI^2 + yQ^2``. The ring is ``R0`` if ``2p < R0 + R1``, else
        ``R1`` if ``2p < R1 + R2``, else ``R2``. ``d = R - p``, and
-       ``e_u = sat_4((u * d) >> 12)``
+       ``e_u = sat_e((u * d) >> 12)``
    * - 1
      - Cascaded multi-modulus
      - ``a1 = |u| - M0``, ``a2 = |a1| - M1``, ``v = -a2`` if ``u`` and ``a1``
-       have the same sign bit, else ``v = a2``, and ``e_u = sat_4(v >> 2)``
+       have the same sign bit, else ``v = a2``, and ``e_u = sat_e(v >> 2)``
    * - 2
      - Decision-directed, QPSK
      - ``d_u = -M0`` if ``u < 0``, else ``M0``, and
-       ``e_u = sat_4((d_u - u) >> 2)``
+       ``e_u = sat_e((d_u - u) >> 2)``
    * - 3
      - Decision-directed, 16QAM
      - ``l = M0 + M1`` if ``|u| >= M0``, else ``M0 - M1``; ``d_u = -l`` if
-       ``u < 0``, else ``l``, and ``e_u = sat_4((d_u - u) >> 2)``
+       ``u < 0``, else ``l``, and ``e_u = sat_e((d_u - u) >> 2)``
+
+``sat_e`` clamps each error component. Releases 1.0 to 1.2 clamp to the whole
+4-bit range, -8 to 7. ECO 1, which release 1.3 carries in ``eq_tile_eco1`` and
+``eq_top_eco1``, clamps symmetrically to -7 to 7, so an in-range -8 reads -7
+like any value below it (see ECO 1: symmetric error saturation).
 
 ``R0``, ``R1`` and ``R2`` are the ring radii squared (16-bit unsigned) and
 ``M0`` and ``M1`` the levels (8-bit unsigned), all per tile. The radii are
@@ -153,7 +158,7 @@ The squared error for the top is
 
 .. code-block:: none
 
-   err_sq = eI_X^2 + eQ_X^2 + eI_Y^2 + eQ_Y^2          (0 to 256)
+   err_sq = eI_X^2 + eQ_X^2 + eI_Y^2 + eQ_Y^2          (0 to 256; 0 to 196 with ECO 1)
 
 Tap update
 ~~~~~~~~~~
@@ -796,3 +801,82 @@ adder, and the load mux.
 The compute clock enters on the west edge and runs as a trunk along the south
 strip, with spines up the channels to the tiles. The top balances its own
 registers against the tiles' clock pins and their internal insertion delay.
+
+ECO 1: symmetric error saturation
+---------------------------------
+
+With the -8 to 7 clamp a clipped error is 8 when negative and 7 when
+positive. In every slot code the error's sign follows the symbol's distance
+from its target, so clipped errors step the taps further one way than the
+other. ECO 1 clamps each component to -7 to 7. Nothing else of the function
+changes: the widths, registers, ports, latencies, the squared error's formula
+and the MSE windows stay. The squared error per component is at most 49
+where a negative clip read 64.
+
+The floor shifts of the tap update keep a one-LSB asymmetry of their own,
+which ECO 1 does not remove. A negative step is one LSB larger than a
+positive one whenever 2^k does not divide the gradient. With ``k`` = 3 and
+``x`` = 1, an error of +7 steps the tap by 0 and -7 by -1, as -8 did, so at
+such a ``k`` the change shows only in the squared error.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+Each of the four error registers of a tile (X and Y, I and Q) is loaded at
+edge 8 with the saturated value. With ``d[3:0]`` the released next state,
+only the pattern 1000 (-8, from an in-range -8 or the negative clamp)
+changes, to 1001, so only bit 0's next state differs:
+
+.. code-block:: none
+
+   d0_new = d0 | (d3 & ~d2 & ~d1)
+
+Of the 16 patterns of ``d``, this gives exactly -7 to 7, and no width
+downstream changes. The formula holds for D pins that carry the true value.
+For D pins that carry the complement ``p = ~d`` the same clamp is
+``p0_new = p0 & (p3 | ~(p2 & p1))``.
+
+Layout plan
+~~~~~~~~~~~
+
+ECO 1 is made on the routed ``eq_tile`` of release 1.2, which stays as it is
+and keeps building. A NOR2 of bits 2 and 1 and an AO21 with bit 3 and bit 0
+go in front of the functional D pin of each bit-0 flop, four flops a tile, in
+the row fill beside that flop. Only the fill where they stand is taken out.
+The ECO script finds the flops and their D nets by query and checks, before
+it connects anything:
+
+- The polarity of every error flop. The error flops' outputs are held at
+  the patterns of known error values, read once as true values and once as
+  complements, and the constants on the squared error's D pins are read.
+  Only one reading may give the sums of squares for every pattern.
+- Every load of the old bit-0 net. It must load its flop alone, since
+  another register that holds the saturated value would keep -8.
+
+The patched netlist is proved equal to the patched RTL before routing. The
+old bit-0 wires are cut back from the flops' D pins, and the router extends
+them and routes the new nets on M1 to M4 only, so that the tile's M5 pins and
+the M6 bands left to the block are untouched. Every wire and via from V4 up
+is compared with release 1.2's, and the ECO'd tile's abstract must equal
+release 1.2's. No start cell moves, and the clock tree, scan chains, pins,
+outline and grid are unchanged. The clamp adds one or two gates to the path
+into bit 0, so setup at SS in the saturate stage is the figure to watch; hold
+can only improve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - Frozen
+   * - ``eq_tile_eco1``
+     - Routed ``eq_tile`` of release 1.2
+     - Ports, pins, pin order, outline, placement of every start cell, clock
+       tree, and all wiring from V4 up; only fill may go
+   * - ``eq_top_eco1``
+     - Routed ``eq_top`` of release 1.2
+     - Its whole database; it takes the ECO'd tile's GDS, netlist, Liberty
+       and power
+
+Both levels have the limits of ``eq_tile`` and ``eq_top``. The 19 GBd grade
+and the compact outline keep the function of releases 1.0 to 1.2.
