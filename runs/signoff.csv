@@ -25,6 +25,19 @@ eq_tile_compact,setup_slack_ns,0.050418
 eq_tile_compact,synth_cells,28165
 eq_tile_compact,timed_endpoints,15744
 eq_tile_compact,wire_length_um,183116
+eq_tile_eco1,bench_gbaud_per_pol,17.003
+eq_tile_eco1,cell_area_um2,4683.05
+eq_tile_eco1,core_area_um2,7457.67
+eq_tile_eco1,die_area_um2,7873.26
+eq_tile_eco1,excepted_endpoints,0
+eq_tile_eco1,exceptions,1
+eq_tile_eco1,hold_slack_ns,0.009411
+eq_tile_eco1,period_ns,0.941
+eq_tile_eco1,power_mw,5.12836
+eq_tile_eco1,setup_slack_ns,0.037114
+eq_tile_eco1,synth_cells,28401
+eq_tile_eco1,timed_endpoints,15744
+eq_tile_eco1,wire_length_um,186600
 eq_tile_g19,bench_gbaud_per_pol,19.002
 eq_tile_g19,cell_area_um2,4733.94
 eq_tile_g19,core_area_um2,7457.67
@@ -66,6 +79,20 @@ eq_top_compact,setup_slack_ns,0.053806
 eq_top_compact,synth_cells,17093
 eq_top_compact,timed_endpoints,26636
 eq_top_compact,wire_length_um,599569
+eq_top_eco1,bench_gbaud_per_pol,17.003
+eq_top_eco1,cell_area_um2,4525.57
+eq_top_eco1,core_area_um2,188817
+eq_top_eco1,die_area_um2,190814
+eq_top_eco1,excepted_endpoints,332
+eq_top_eco1,exceptions,7
+eq_top_eco1,hold_slack_ns,0.009438
+eq_top_eco1,max_delays_ns,0.941
+eq_top_eco1,period_ns,0.941
+eq_top_eco1,power_mw,90.5304
+eq_top_eco1,setup_slack_ns,0.034349
+eq_top_eco1,synth_cells,17087
+eq_top_eco1,timed_endpoints,26636
+eq_top_eco1,wire_length_um,565162
 eq_top_g19,bench_gbaud_per_pol,19.002
 eq_top_g19,cell_area_um2,4469.97
 eq_top_g19,core_area_um2,188817
