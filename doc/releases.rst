@@ -12,7 +12,9 @@ that release. From 1.1 on, a release holds both speed grades: ``make``,
 (``eq_tile``, ``eq_top``), and the same with ``GRADE=g19`` the 19 GBd grade
 (``eq_tile_g19``, ``eq_top_g19``). From 1.2 on, the same with
 ``OUTLINE=compact`` builds and signs off the compact outline at the 17 GBd
-grade (``eq_tile_compact``, ``eq_top_compact``).
+grade (``eq_tile_compact``, ``eq_top_compact``). From 1.3 on, the same with
+``ECO=eco1`` builds ECO 1 on the 17 GBd layouts of the release outline
+(``eq_tile_eco1``, ``eq_top_eco1``).
 Tags are a convenience and are not relied on: the commits below are. Later
 commits that change only documents keep a release's figures.
 
@@ -48,6 +50,14 @@ commits that change only documents keep a release's figures.
        ``OUTLINE=compact`` beside release 1.1's four levels, whose layouts
        are unchanged. Its tile is 62.208 x 126.360 um and its block
        592.704 x 287.280 um (170,272 um2, 10.8% under the release outline's).
+   * - 1.3
+     - RELEASE_COMMIT
+     - 25 (runs: Release 1.3)
+     - ECO 1, symmetric error saturation (-7 to 7), on the 17 GBd layouts
+       of the release outline, built with ``ECO=eco1`` beside release 1.2's
+       six levels, whose layouts are unchanged. Not signed off: the tile's
+       equivalence with the resynthesized RTL, and the block's ``levels``
+       item that follows it, stay open as faults of the sign-off command.
 
 Release 1.0
 -----------
@@ -180,3 +190,40 @@ only ``runs/`` and documents changed; this command prints nothing:
 
    git diff --stat 6b7cedc 3555559 -- rtl tb tests model constraints flow checks \
        signoff tools Makefile design.json designs .ci
+
+Release 1.3
+-----------
+
+Release 1.3 was made by run 25, from a fresh clone of ``bb778e5`` with an
+empty ``build/``: ``make ECO=eco1``, ``make ECO=eco1 handoff``, ``make
+ECO=eco1 handoff-alone views-check`` and ``make ECO=eco1 signoff
+SIGNOFF_OPTIONS=--record``, whose block sign-off ran again alone after the
+machine's disk filled (runs: Release 1.3). The other builds were rebuilt
+with ``make GRADE=g19`` and ``make OUTLINE=compact``, and release 1.2's six
+levels came out byte for byte as in run 23. ECO 1 is not signed off: ``--release`` gave SIGNOFF FAIL at
+``eq_tile_eco1`` with 29 checks passed, the ``record`` check among them,
+because two items stay open in ``signoff/pending``: ``eq_tile_eco1:equiv:registers``, where the sign-off's
+proof leaves 112 product registers undecided against the patched RTL
+resynthesized, and ``eq_top_eco1:levels``, which follows it. The project's
+equivalence checker proves the same netlists equal (``make ECO=eco1
+eco-equiv``).
+
+Changes since 1.2, from ``git log 3555559..bb778e5``:
+
+* ECO 1: patches of the RTL (the error unit), the model and the bench
+  under ``eco/eco1/``, applied to a copy under ``build/eco1/src`` whose cases
+  the patched model makes again; the ECO's scripts on the routed tile
+  (``eco/eco1/tile_cells.tcl``, ``tile_route.tcl``), which check the error
+  flops' polarity and the old bit-0 nets' loads, add a NOR2 and an AO21 in
+  front of each bit-0 flop and route on M1 to M4 only; ``make ECO=eco1``
+  for all of it, from the released databases, which it builds first.
+* ``signoff/eq_tile_eco1.toml`` and ``signoff/eq_top_eco1.toml`` with the
+  locked limits, a ``[frozen]`` table each and the ECO's own bounds, and
+  ``designs/eq_tile_eco1.json`` and ``designs/eq_top_eco1.json``.
+* The specification states ECO 1's function, gate-level change and layout
+  plan, the interface the squared error's two ranges, and the design review
+  its findings E1 to E3.
+* The project's checks add ``eco-abstract``, ``eco-block`` and ``eco-equiv``
+  on the ECO build; CI adds the patches, the patched model's tests and the
+  ECO levels' lock, design and tile bench.
+* The frozen RTL, bench, cases, constraints and stage scripts are as in 1.2.

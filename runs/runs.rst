@@ -461,3 +461,47 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,600
      - Release 1.2
+   * - 24
+     - ``eq_tile_eco1``
+     - ``e0bae01``
+     - ECO 1: cells, proof, route below M5, fill and final stage on the routed ``eq_tile``; whole sign-off, ``equiv`` undecided on 112 product registers (also at patience 4), ``record`` without a row
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,683
+     - ECO 1
+   * - 24
+     - ``eq_top_eco1``
+     - ``e0bae01``
+     - ECO 1: release 1.2's block with the ECO'd tile; whole sign-off, ``levels`` failed with the tile's run, every project check passed
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - ECO 1
+   * - 25
+     - ``eq_tile_eco1``
+     - ``bb778e5``
+     - Release 1.3: clean rebuild, ECO layouts byte for byte run 24's, whole sign-off with ``--record``, SIGNOFF OPEN (``equiv`` open, ``signoff/pending``)
+     - +37.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,683
+     - Release 1.3
+   * - 25
+     - ``eq_top_eco1``
+     - ``bb778e5``
+     - Release 1.3: release 1.2's block with the ECO'd tile, whole sign-off with ``--record`` (run again alone after the disk filled), SIGNOFF OPEN (``levels`` open with the tile), every project check passed
+     - +34.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 4,526
+     - Release 1.3
