@@ -51,7 +51,7 @@ commits that change only documents keep a release's figures.
        are unchanged. Its tile is 62.208 x 126.360 um and its block
        592.704 x 287.280 um (170,272 um2, 10.8% under the release outline's).
    * - 1.3
-     - RELEASE_COMMIT
+     - ``3723648``
      - 25 (runs: Release 1.3)
      - ECO 1, symmetric error saturation (-7 to 7), on the 17 GBd layouts
        of the release outline, built with ``ECO=eco1`` beside release 1.2's
@@ -227,3 +227,12 @@ Changes since 1.2, from ``git log 3555559..bb778e5``:
   on the ECO build; CI adds the patches, the patched model's tests and the
   ECO levels' lock, design and tile bench.
 * The frozen RTL, bench, cases, constraints and stage scripts are as in 1.2.
+
+The release commit, ``3723648``, adds to ``bb778e5`` only the recorded
+figures (``runs/signoff.csv``), the run record (runs: Release 1.3) and the
+documents; this command prints nothing:
+
+.. code-block:: sh
+
+   git diff --stat bb778e5 3723648 -- rtl tb tests model constraints flow checks \
+       signoff tools Makefile design.json designs eco .ci
