@@ -201,8 +201,9 @@ SIGNOFF_OPTIONS=--record``, whose block sign-off ran again alone after the
 machine's disk filled (runs: Release 1.3). The other builds were rebuilt
 with ``make GRADE=g19`` and ``make OUTLINE=compact``, and release 1.2's six
 levels came out byte for byte as in run 23. ECO 1 is not signed off: ``--release`` gave SIGNOFF FAIL at
-``eq_tile_eco1`` with 29 checks passed, the ``record`` check among them,
-because two items stay open in ``signoff/pending``: ``eq_tile_eco1:equiv:registers``, where the sign-off's
+``eq_tile_eco1`` with 29 checks passed and at ``eq_top_eco1`` with 30, the
+``record`` check among them at both, because two items stay open in
+``signoff/pending``: ``eq_tile_eco1:equiv:registers``, where the sign-off's
 proof leaves 112 product registers undecided against the patched RTL
 resynthesized, and ``eq_top_eco1:levels``, which follows it. The project's
 equivalence checker proves the same netlists equal (``make ECO=eco1

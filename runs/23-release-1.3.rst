@@ -105,5 +105,12 @@ the release bars take no open item:
    ERROR equiv        4 of 5 items passed, 834 s
    SIGNOFF FAIL eq_tile_eco1 (not signed off): 29 passed; failed: equiv; not applicable: macros, antenna, rebuilt, levels
 
-The block's ``--release`` run followed it, with its ``levels`` item open in
-the same way (RELEASE_TOP_RESULT).
+The block's ``--release`` run (``--out build/signoff/eq_top_eco1.release``)
+followed it: in 28 minutes it gave SIGNOFF FAIL, 30 checks passed, the
+``record`` check among them (16 of 16 items), and ``levels`` failed, since
+the tile's run is not a pass:
+
+.. code-block:: none
+
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL eq_top_eco1 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
