@@ -288,3 +288,81 @@ and after, and hold there can only improve.
        too, and every case reads the MSE registers.
      - The patched bench's failure on the released RTL, its MSE reads, and
        the planted fault of ``eq_tile_eco1``
+
+Revision B
+----------
+
+Revision B rebuilds both levels from synthesis and changes their clock
+trees, so its plan (Covellite-EQ specification, Revision B) was reviewed
+before its power budgets were locked. One reviewer read it for faults across
+the whole change: ordinary operation, limits and modes, and budgets. The
+rows below give the three serious and two minor cases found, with the plan's
+text as it now reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The block configurations of the release and of ECO 1 count each
+       tile at a typed 5.13 mW. Counted the same way, revision B's block
+       reads 16 x 5.13 + 7.57 = 89.7 mW with a tile of 4.69 mW and fails
+       its budget. Typed at the budget instead, the figure passes a tile of
+       4.9 mW.
+     - Serious
+     - The block counts each tile at the power of the tile's own whole run,
+       which the sign-off takes by default for a hardened block, and types
+       no figure. The block's IR drop uses the same value.
+     - The power check of ``eq_top_revb``, counting each tile at the
+       power of the tile's own run, with the block's power goal of 85.0 mW,
+       in the same sign-off run as ``eq_tile_revb``
+   * - B2
+     - The chip takes the block's mean insertion (574.7 ps at SS) as the
+       latency of its clock pin, and the 376 ps port budgets count from it.
+       With 20 ps more insertion, ``sym_*`` reaches the abutting neighbour
+       with 356 ps of its 376 ps, and the neighbour's samples reach
+       ``sample_port`` 20 ps early, out of the sample inputs' hold margin.
+     - Serious
+     - The block's mean insertion at SS, TT and FF stays within 10 ps of
+       release 1.2's, or the new figures go into the integration notes as a
+       change that the chip must take.
+     - The clock report of both releases (``make clock-report`` and ``make
+       REV=b clock-report``), compared in the run record (runs: Revision B)
+   * - B3
+     - The baseline of 5.128 mW is the released netlist with 8 cells added.
+       The patched RTL synthesizes to 236 more cells (about 0.02 mW), and
+       slower clock edges raise the flops' clock-pin energy by 4 to 5%
+       between 28 and 55 ps of slew (about 0.04 mW). Together they use up the
+       margin between the tile's estimate of 4.69 mW and a budget of
+       4.75 mW.
+     - Serious
+     - The budgets count both terms (4.80 mW for the tile, 85.0 mW for the
+       block). Revision B's own routed tile and block are measured first
+       with the release settings, and the levers are sized from that. The
+       sinks' clock slew at TT is kept near today's.
+     - The baseline measurement and each lever's figure in the run record
+       (runs: Revision B)
+   * - B4
+     - A chip built on the compact block, or running the 19 GBd grade at
+       842 ps, cannot take revision B, which is the 17 GBd grade on the
+       release outline.
+     - Minor
+     - The claim that a chip takes revision B without a change to its
+       floorplan is limited to that build, and the plan says that the
+       19 GBd grade and the compact outline keep the -8 clamp.
+     - The integration notes (Covellite-EQ integration notes, Revision B)
+   * - B5
+     - With early delays derated by 0.95 and late ones by 1.05, 20 ps more
+       on each unshared branch of the tree costs 20 x 1.05 - 20 x 0.95 =
+       2 ps of setup, and the same of hold at FF, where the plan said about
+       1 ps.
+     - Minor
+     - The plan states 0.1 ps of setup and 0.1 ps of hold for each
+       picosecond of unshared growth, bounded by the flat hold margin of
+       +7.0 ps at FF.
+     - Flat timing at SS and FF on every layout that is judged

@@ -87,7 +87,7 @@ has accepted since it was last cleared, counting only valid cycles. A cycle
 ``t`` with a valid input brings ``s_b(2t)`` (the earlier sample) and
 ``s_b(2t+1)`` (the later one). The window of that cycle is
 
-.. code-block:: none
+.. code-block:: text
 
    x_b[n] = s_b(2t + 1 - n)        n = 0 .. TAPS-1
 
@@ -105,7 +105,7 @@ The four filters are ``h_xx``, ``h_xy``, ``h_yx`` and ``h_yy``. Filter
 ``n`` has the complex coefficient ``c_ab[n] = (wI >> 10) + j (wQ >> 10)``.
 For each output polarization ``a``:
 
-.. code-block:: none
+.. code-block:: text
 
    acc_a = sum over b in {X, Y} and n of c_ab[n] * x_b[n]     (complex, exact)
    y_a   = sat_8((acc_a + 16) >> 5)                           (I and Q apart)
@@ -156,7 +156,7 @@ are exact integers, so ``|u|`` of -128 is 128.
 
 The squared error for the top is
 
-.. code-block:: none
+.. code-block:: text
 
    err_sq = eI_X^2 + eQ_X^2 + eI_Y^2 + eQ_Y^2          (0 to 256; 0 to 196 with ECO 1)
 
@@ -166,7 +166,7 @@ Tap update
 For filter ``h_ab`` and tap ``n`` the gradient uses the error of output
 ``a`` and the window sample ``x_b[n]`` of the same symbol:
 
-.. code-block:: none
+.. code-block:: text
 
    gI = eI_a * xI + eQ_a * xQ
    gQ = eQ_a * xI - eI_a * xQ
@@ -827,7 +827,7 @@ edge 8 with the saturated value. With ``d[3:0]`` the released next state,
 only the pattern 1000 (-8, from an in-range -8 or the negative clamp)
 changes, to 1001, so only bit 0's next state differs:
 
-.. code-block:: none
+.. code-block:: text
 
    d0_new = d0 | (d3 & ~d2 & ~d1)
 
@@ -880,3 +880,156 @@ can only improve.
 
 Both levels have the limits of ``eq_tile`` and ``eq_top``. The 19 GBd grade
 and the compact outline keep the function of releases 1.0 to 1.2.
+
+Revision B
+----------
+
+Release 1.3 carries ECO 1's clamp only in the ECO build, which is not signed
+off. The sign-off's proof cannot follow the tap bank's gradient products from
+the released netlist to a new synthesis of the patched RTL, because synthesis
+builds those products anew for any edit of the RTL. Revision B therefore takes
+ECO 1's patched sources through the whole flow from synthesis. They are the
+frozen RTL with ECO 1's patch, the patched testbench and the cases of the
+patched model, made as for the ECO build. Every proof then compares the layout
+with its own synthesis. The function is that of the ECO build (see ECO 1:
+symmetric error saturation), and the new layout is also used to recover
+power.
+
+Revision B is the 17 GBd grade on the release outline. Its ports, pin shapes
+and pin order, the tile and block outlines, the layers and M6 bands, the power
+grid and bumps, the scan chains, the latencies and every limit of ``eq_tile``
+and ``eq_top`` are unchanged. A chip that took the release outline at 17 GBd
+can take revision B without a change to its floorplan. The 19 GBd grade and
+the compact outline keep the -8 clamp. You build revision B with ``make
+REV=b``, beside the other builds, whose levels stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - Limits
+   * - ``eq_tile_revb``
+     - The patched RTL, synthesized
+     - Those of ``eq_tile``, and the tile's power budget below
+   * - ``eq_top_revb``
+     - The frozen top RTL and the views of ``eq_tile_revb``
+     - Those of ``eq_top``, and the block's power budget below
+
+Power budget
+~~~~~~~~~~~~
+
+Nearly all of the power is dynamic. The whole sign-off of the ECO build from
+commit ``37b926d``, on the sign-off's workload at TT and 941 ps, splits it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock network
+     - Flip-flops
+     - Other logic
+     - Leakage
+   * - ``eq_tile_eco1``
+     - 5.128 mW
+     - 1.293 mW in 248 tree buffers (93 ``BUFx12f``, 155 ``BUFx6f``) for
+       3,866 flops and 74 ICGs (48 ``ICGx8DC``)
+     - 1.819 mW (3,685 ``SDFHx1``)
+     - 2.016 mW, of which 0.69 mW in 9,115 buffers and inverters (1,840
+       ``BUFx2``)
+     - 0.044 mW
+   * - ``eq_top_eco1``, own cells
+     - 8.45 mW
+     - 3.70 mW in 608 tree buffers (3.51 mW) and 106 ICGs
+     - 3.53 mW (5,570 flops)
+     - 1.22 mW, of which 0.99 mW in 9,904 buffers
+     - Small
+
+The clock networks are the largest share that the layout can change. The
+budgets follow from the terms below. The patched RTL synthesizes to about 236
+more cells than the released tile (28,401). A slower clock edge at the sinks
+costs some of what a lighter tree saves (see Power levers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Term
+     - Power
+   * - Tile
+     - ECO build
+     - 5.128 mW
+   * - Tile
+     - About 236 more cells from the patched RTL
+     - +0.02 mW
+   * - Tile
+     - Clock network 30% lighter
+     - -0.39 mW
+   * - Tile
+     - Cells downsized and buffers removed in the rest
+     - -0.05 mW
+   * - Tile
+     - Clock-pin energy at slower sink edges, at most
+     - +0.04 mW
+   * - Tile
+     - Estimate
+     - About 4.75 mW
+   * - Block
+     - Sixteen tiles at the tile budget
+     - 76.80 mW
+   * - Block
+     - Top's own cells, ECO build
+     - 8.45 mW
+   * - Block
+     - Top's tree buffers 25% lighter
+     - -0.88 mW
+   * - Block
+     - Estimate
+     - About 84.4 mW
+
+The power budgets are at most 4.80 mW for ``eq_tile_revb`` and 85.0 mW for
+``eq_top_revb``, as the sign-off's power on its workload at TT. They are 6.4%
+and 6.1% under the ECO build's tile and block. The block counts each tile at
+the power of the tile's own whole sign-off run, which the sign-off takes by
+default for a hardened block, and not at a typed figure. The block's IR drop
+uses the same value.
+
+Power levers
+~~~~~~~~~~~~
+
+The RTL takes ECO 1's patch and nothing else, so the flops' clock gating,
+which is in the RTL, stays. The power is recovered in the layout of both
+levels:
+
+- The clock trees: buffer sizes, sinks per buffer and levels, ICGs sized to
+  their fanout and placed among their flops, and the top's trunk and spines,
+  with the tiles' clock pins as their sinks.
+- Cells downsized where the routed slack allows.
+- Buffers removed where neither slew nor hold needs them.
+
+A lighter tree must keep the sinks' clock slew at TT near today's, about
+28 ps. The flops' clock-pin energy rises by 4 to 5% between 28 and 55 ps of
+slew, which would take back part of what the tree saves. Revision B's own
+routed tile and block are measured first, with the release settings and by
+the groups above, and each lever is sized from that measurement.
+
+Clock at the block edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip balances its clock to the block's mean insertion delay, 574.7 ps at
+SS for the released block, and the 376 ps budgets of the sample and symbol
+ports count from it. Revision B's mean insertion at SS, TT and FF must
+therefore stay within 10 ps of release 1.2's (Covellite-EQ integration notes,
+Clocks). A larger change is allowed only as a change that the chip must take,
+with the new figures in the integration notes (Covellite-EQ integration
+notes, Revision B).
+
+The constraints derate early delays by 0.95 and late ones by 1.05. Each
+picosecond added to the branches of the tree that two registers do not share
+therefore costs 1.05 - 0.95 = 0.1 ps of setup and 0.1 ps of hold. The flat
+hold margin of +7.0 ps at FF bounds that growth on the paths between the top
+and the tiles to well under 70 ps, and hold at FF is checked flat on every
+layout. The clock pin delay in the tile's Liberty views changes with its
+tree, and the top balances its own registers against the new value.
