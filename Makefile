@@ -59,8 +59,32 @@ endif
 endif
 ECO_SUFFIX := $(if $(ECO),_$(ECO))
 
-# Each level's name and build folders end in the grade, the outline or the ECO
-LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)$(ECO_SUFFIX)
+# Revisions
+# A revision builds the 17 GBd grade on the release outline anew, from
+# synthesis, with the same ports, pins, outline, grid and limits. make REV=b
+# builds revision B, which takes ECO 1's patched sources through the whole
+# flow with its own power settings (flow/eq_tile/revision_b.tcl and
+# flow/eq_top/revision_b.tcl), into folders of its own named after its levels
+# eq_tile_revb and eq_top_revb. The stage scripts read the revision from REV.
+REVS := b
+REV ?=
+ifneq ($(REV),)
+ifeq ($(filter $(REV),$(REVS)),)
+$(error REV must be one of $(REVS), not '$(REV)')
+endif
+ifneq ($(filter command line,$(origin GRADE) $(origin OUTLINE)),)
+$(error revision B (REV=b) is the 17 GBd grade on the release outline; build it without GRADE and OUTLINE)
+endif
+ifneq ($(GRADE)-$(OUTLINE)-$(ECO),g17-release-)
+$(error revision B (REV=b) takes ECO 1's function into a whole build; build it without GRADE, OUTLINE and ECO)
+endif
+endif
+export REV
+REV_SUFFIX := $(if $(REV),_rev$(REV))
+
+# Each level's name and build folders end in the grade, the outline, the ECO
+# or the revision
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(OUTLINE_SUFFIX)$(ECO_SUFFIX)$(REV_SUFFIX)
 VARIANT := $(patsubst _%,%,$(LEVEL_SUFFIX))
 TILE_LEVEL := eq_tile$(LEVEL_SUFFIX)
 TOP_LEVEL := eq_top$(LEVEL_SUFFIX)
@@ -69,14 +93,22 @@ TILE_RTL := rtl/eq_pkg.sv rtl/clock_gate.sv rtl/config_register.sv rtl/carry_sav
 	rtl/tap_accum.sv rtl/tap_bank.sv rtl/fir_butterfly.sv rtl/error_unit.sv rtl/tile_input.sv \
 	rtl/delay_line.sv rtl/tile_config.sv rtl/eq_tile.sv
 
-# An ECO's tile is synthesized from the patched copy, for its proofs
+# An ECO's tile is synthesized from the patched copy, for its proofs, and
+# revision B builds from a copy of its own, patched in the same way
 ifneq ($(ECO),)
 ECO_SOURCE := $(BUILD)/$(ECO)/src
+TILE_RTL := $(addprefix $(ECO_SOURCE)/,$(TILE_RTL))
+endif
+ifneq ($(REV),)
+ECO_SOURCE := $(BUILD)/rev$(REV)/src
 TILE_RTL := $(addprefix $(ECO_SOURCE)/,$(TILE_RTL))
 endif
 TILE_SDC := $(wildcard constraints/eq_tile_*.sdc) constraints/grades.sdc
 TILE_COMMON := flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_tile/settings.tcl \
 	tools/pnr_hook.tcl tools/tools.mk
+ifneq ($(REV),)
+TILE_COMMON += flow/eq_tile/revision_$(REV).tcl
+endif
 
 .PHONY: all synth-eq_tile place-eq_tile route-eq_tile final-eq_tile redo-eq_tile views-eq_tile equiv-eq_tile \
 	tile-place-ci tile-equiv early-eq_tile signoff-eq_tile clean-eq_tile FORCE
@@ -250,6 +282,21 @@ FORCE:
 -include checks/ci.mk
 ifneq ($(ECO),)
 include eco/$(ECO)/rules.mk
+endif
+ifneq ($(REV),)
+include eco/eco1/sources.mk
+
+# Release 1.2's tile abstract, which the revision's is compared with
+# Its pins must be the released ones, and the obstructions of each layer are
+# reported beside the released ones.
+.PHONY: revision-release abstract-compare
+$(BUILD)/eq_tile/views/eq_tile.lef: revision-release ;
+
+revision-release:
+	$(MAKE) --no-print-directory REV= views-eq_tile
+
+abstract-compare: $(TILE)/views/eq_tile.lef $(BUILD)/eq_tile/views/eq_tile.lef
+	python3 checks/abstract_compare.py --released $(BUILD)/eq_tile/views/eq_tile.lef --abstract $(TILE)/views/eq_tile.lef
 endif
 
 # Whole sign-off of every level, then the project's own checks, and flat

@@ -1,34 +1,11 @@
 # ECO 1 build
 
-ECO_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 RELEASE_TILE := $(BUILD)/eq_tile
 RELEASE_TOP := $(BUILD)/eq_top
 
-.PHONY: eco-sources eco-release eco-proof eco-equiv eco-report eco-abstract eco-block
+.PHONY: eco-release eco-proof eco-equiv eco-report eco-abstract eco-block
 
-# Patched copy of the sources
-# The RTL, model and bench are copied under build/, the patches applied to
-# the copy, and the copy's cases made again by its model.
-ECO_ORIGINALS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.f)) checks/reset_xcheck_cells.sv
-
-$(BUILD)/$(ECO)/stamps/sources.sha: $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
-	$(stamp)
-
-$(ECO_SOURCE)/applied: $(BUILD)/$(ECO)/stamps/sources.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/checks
-	cp -r rtl model tb $(ECO_SOURCE)/
-	cp checks/reset_xcheck_cells.sv $(ECO_SOURCE)/checks/
-	for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch; \
-	done
-	python3 $(ECO_SOURCE)/model/make_cases.py --output $(ECO_SOURCE)/tests/cases
-	touch $@
-
-$(TILE_RTL): $(ECO_SOURCE)/applied ;
-
-eco-sources: $(ECO_SOURCE)/applied
+include eco/eco1/sources.mk
 
 # Released layouts that the ECO starts from
 # make builds them from the frozen scripts in their own folders, as it does

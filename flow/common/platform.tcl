@@ -5,8 +5,12 @@
 source flow/common/outlines.tcl
 set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "g17"}]
 
+# Revision of the build, as make exports it: none for the released design
+set revision [expr {[info exists ::env(REV)] ? $::env(REV) : ""}]
+
 # The folder under build/ in which a design builds: g17 on the release
-# outline in the design's own name, another grade or outline appended
+# outline in the design's own name, another grade, outline or revision
+# appended
 proc grade_level {design} {
     set level $design
     if {$::grade ne "g17"} {
@@ -14,6 +18,9 @@ proc grade_level {design} {
     }
     if {$::outline ne "release"} {
         append level _$::outline
+    }
+    if {$::revision ne ""} {
+        append level _rev$::revision
     }
     return $level
 }

@@ -117,3 +117,9 @@ foreach flavour {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# Revision settings
+# A revision's own settings follow the release's and take their place
+if {$revision ne ""} {
+    source flow/eq_tile/revision_$revision.tcl
+}

@@ -4,6 +4,9 @@ TOP := $(BUILD)/$(TOP_LEVEL)
 TOP_OWN_RTL := rtl/eq_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ahb_slave.sv \
 	rtl/cfg_crossing.sv rtl/reply_group.sv rtl/global_config.sv rtl/sample_port.sv rtl/tile_link.sv rtl/symbol_port.sv \
 	rtl/eq_top.sv
+ifneq ($(REV),)
+TOP_OWN_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_OWN_RTL))
+endif
 TOP_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_OWN_RTL))
 TOP_SDC := $(wildcard constraints/eq_top_*.sdc) constraints/grades.sdc
 
@@ -24,6 +27,9 @@ tile-views-eq_top: $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES))
 
 TOP_COMMON := flow/common/platform.tcl flow/common/outlines.tcl flow/common/stage.tcl flow/common/scan.tcl flow/eq_top/settings.tcl tools/pnr_hook.tcl tools/tools.mk \
 	$(TILE_VIEWS)/eq_tile.lef $(TILE_VIEWS)/eq_tile_ss.lib
+ifneq ($(REV),)
+TOP_COMMON += flow/eq_top/revision_$(REV).tcl
+endif
 
 .PHONY: tile-views-eq_top synth-eq_top top-synth place-eq_top route-eq_top final-eq_top views-eq_top top-place-ci early-eq_top \
 	signoff-eq_top signoff-slack-eq_top clean-eq_top
