@@ -182,8 +182,9 @@ CHECKS_DIR := $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_TAG := $(if $(LEVEL_SUFFIX),-$(VARIANT))
 CHECK_STEP := checks/ci_step.sh $(CHECKS_DIR) run
 CHECKS := $(addsuffix $(CHECK_TAG),vt-tile vt-top floorplan-tile floorplan-abstract floorplan-top scan-tile scan-top \
-	shift-tile shift-top reset-xcheck) $(if $(ECO),$(addsuffix $(CHECK_TAG),eco-abstract eco-block eco-equiv))
-RESET_XCHECK_DESIGN := $(if $(ECO),--design designs/$(TOP_LEVEL).json)
+	shift-tile shift-top reset-xcheck) $(if $(ECO),$(addsuffix $(CHECK_TAG),eco-abstract eco-block eco-equiv)) \
+	$(if $(REV),abstract$(CHECK_TAG))
+RESET_XCHECK_DESIGN := $(if $(ECO)$(REV),--design designs/$(TOP_LEVEL).json)
 
 checks:
 	@rm -rf $(CHECKS_DIR)/steps $(CHECKS_DIR)/logs
@@ -205,5 +206,8 @@ ifneq ($(ECO),)
 	@$(CHECK_STEP) eco-abstract$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory eco-abstract
 	@$(CHECK_STEP) eco-block$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory eco-block
 	@$(CHECK_STEP) eco-equiv$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory ECO=$(ECO) eco-equiv
+endif
+ifneq ($(REV),)
+	@$(CHECK_STEP) abstract$(CHECK_TAG) --pending -- $(MAKE) --no-print-directory REV=$(REV) abstract-compare
 endif
 	@checks/ci_step.sh $(CHECKS_DIR) summary $(CHECKS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Self-test of the floorplan, scan, Vt and reset checks, and of the hand-off SDC writer
+# Self-test of the floorplan, scan, Vt, abstract and reset checks, and of the hand-off SDC writer
 
 import argparse
 import os
@@ -249,6 +249,17 @@ def sample_tests(test, lefs):
              tile_abstract(test.write("tile_obstructed.lef",
                                       obstruct_bands(samples.tile_abstract()))),
              "obstructions of the abstract lie in the bands", good)
+
+    # Abstract against a released one
+    compare = os.path.join(HERE, "abstract_compare.py")
+
+    def abstract_against(lef_path):
+        return [compare, "--released", abstract, "--abstract", lef_path]
+
+    good = test.good("abstract_compare", abstract_against(abstract))
+    moved = samples.tile_abstract().replace("RECT 2.130 0.000 2.154 0.084", "RECT 2.274 0.000 2.298 0.084", 1)
+    test.bad("abstract_compare, scan_en moved by two tracks",
+             abstract_against(test.write("tile_moved.lef", moved)), "pins differ", good)
 
     # Block floorplan
     top = samples.top_layout(sizes)
