@@ -45,7 +45,8 @@ CI_STEPS := bench-tile bench-top bench-gates tile-place tile-equiv tile-early to
 	vt-tile vt-top floorplan-tile scan-tile reset-xcheck selftest selftest-tile selftest-top \
 	tile-place-g19 tile-early-g19 top-synth-g19 top-early-g19 \
 	tile-place-compact tile-early-compact top-synth-compact top-early-compact \
-	eco-sources eco-model eco-tile eco-top
+	eco-sources eco-model eco-tile eco-top \
+	revb-sources revb-tile revb-top revb-tile-place revb-tile-early revb-top-synth revb-top-early
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS)) checks bench-gates
 
@@ -148,6 +149,35 @@ ci-eco-tile: ci-eco-sources
 ci-eco-top: ci-eco-sources
 	@$(CI_STEP) eco-top --after eco-sources -- signoff run signoff/eq_top_eco1.toml --only lock,design -j $(THREADS) \
 	    --out $(CI_DIR)/eco-top
+
+# Revision B: its copy of the patched sources, its levels' lock and design,
+# the tile's bench on the patched RTL, and both levels' constraints and taps
+# as for the other builds; the layouts and the rest of sign-off are left to
+# make REV=b signoff
+ci-revb-sources:
+	@$(CI_STEP) revb-sources -- $(MAKE) --no-print-directory REV=b eco-sources
+
+ci-revb-tile: ci-revb-sources
+	@$(CI_STEP) revb-tile --after revb-sources -- signoff run signoff/eq_tile_revb.toml --only lock,design,bench -j $(THREADS) \
+	    --out $(CI_DIR)/revb-tile
+
+ci-revb-top: ci-revb-sources
+	@$(CI_STEP) revb-top --after revb-sources -- signoff run signoff/eq_top_revb.toml --only lock,design -j $(THREADS) \
+	    --out $(CI_DIR)/revb-top
+
+ci-revb-tile-place: ci-revb-sources
+	@$(CI_STEP) revb-tile-place --after revb-sources -- $(MAKE) --no-print-directory REV=b tile-place-ci
+
+ci-revb-tile-early: ci-revb-tile-place
+	@$(CI_STEP) revb-tile-early --after revb-tile-place -- signoff run signoff/eq_tile_revb.toml --early \
+	    $(BUILD)/eq_tile_revb/8_place_global.def -j $(THREADS) --out $(CI_DIR)/revb-tile-early
+
+ci-revb-top-synth: ci-revb-tile-place
+	@$(CI_STEP) revb-top-synth --after revb-tile-place -- $(MAKE) --no-print-directory REV=b top-synth views-eq_tile
+
+ci-revb-top-early: ci-revb-top-synth
+	@$(CI_STEP) revb-top-early --after revb-top-synth -- signoff run signoff/eq_top_revb.toml --early $(BUILD)/eq_top_revb/synth.v \
+	    -j $(THREADS) --out $(CI_DIR)/revb-top-early
 
 # The project's own checks
 ci-vt-tile: ci-tile-place
