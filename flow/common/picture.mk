@@ -24,3 +24,17 @@ doc/images/$(TOP_LEVEL).png: $(TOP)/final.odb $(TILE_VIEWS)/eq_tile.lef $(PICTUR
 	    PICTURE_PNG=$@ $(PICTURE_DRAW) 2>&1 | tee $(PICTURES)/logs/$(TOP_LEVEL).log
 
 pictures: doc/images/$(TILE_LEVEL).png doc/images/$(TOP_LEVEL).png
+
+# A revision's tile also gets a picture of its clock tree: the free trunk,
+# the clock gates and the gated tree, each in its own colour
+ifneq ($(REV),)
+CLOCK_PICTURE_SCRIPTS := flow/common/clock_picture.tcl flow/common/platform.tcl flow/common/outlines.tcl
+CLOCK_PICTURE_DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/clock_picture.tcl
+
+doc/images/$(TILE_LEVEL)_clock.png: $(TILE)/final.odb $(CLOCK_PICTURE_SCRIPTS)
+	@mkdir -p $(PICTURES)/logs
+	PICTURE_DEF=$(TILE)/final.def PICTURE_WIDTH=$(TILE_PICTURE_WIDTH) PICTURE_TITLE=$(TILE_LEVEL) PICTURE_PNG=$@ \
+	    $(CLOCK_PICTURE_DRAW) 2>&1 | tee $(PICTURES)/logs/$(TILE_LEVEL)_clock.log
+
+pictures: doc/images/$(TILE_LEVEL)_clock.png
+endif
