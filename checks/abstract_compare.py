@@ -28,6 +28,12 @@ def covered_area(rects):
     return area
 
 
+def contains(outer, inner):
+    """Whether one rectangle lies within another."""
+    return (outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6
+            and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a tile's abstract with a released abstract")
     parser.add_argument("--released", required=True, help="the released abstract")
@@ -53,11 +59,29 @@ def main():
     added = sorted(set(macro.pins) - set(released.pins))
     check.expect(not missing and not added, f"the same {len(macro.pins)} pins",
                  f"pins missing {missing[:5]}, added {added[:5]}")
-    changed = [name for name in sorted(set(released.pins) & set(macro.pins))
-               if released.pins[name] != macro.pins[name]
-               or sorted(released.pin_shapes[name]) != sorted(macro.pin_shapes[name])]
-    check.expect(not changed, "every pin keeps its direction, use, layer and shapes",
+    # A pin may grow into the tile, never move: each released shape must lie
+    # within a shape of the same pin on the same layer
+    changed = []
+    grown = []
+    for name in sorted(set(released.pins) & set(macro.pins)):
+        if released.pins[name] != macro.pins[name]:
+            changed.append(name)
+            continue
+        old_shapes = sorted(released.pin_shapes[name])
+        new_shapes = sorted(macro.pin_shapes[name])
+        if old_shapes == new_shapes:
+            continue
+        kept = all(any(layer == new_layer and contains(new_rect, rect) for new_layer, new_rect in new_shapes)
+                   for layer, rect in old_shapes)
+        inside = all(contains((0.0, 0.0, macro.width, macro.height), rect) for _, rect in new_shapes)
+        if kept and inside and len(new_shapes) == len(old_shapes):
+            grown.append(f"{name} {new_shapes}")
+        else:
+            changed.append(name)
+    check.expect(not changed, "every pin keeps its direction, use, layer and released shapes",
                  f"{len(changed)} pins differ, such as {changed[:5]}")
+    for line in grown:
+        check.info(f"pin grown into the tile: {line}")
 
     # Compare the obstructions layer by layer
     layers = sorted({layer for layer, _ in released.obstructions + macro.obstructions})

@@ -260,6 +260,11 @@ def sample_tests(test, lefs):
     moved = samples.tile_abstract().replace("RECT 2.130 0.000 2.154 0.084", "RECT 2.274 0.000 2.298 0.084", 1)
     test.bad("abstract_compare, scan_en moved by two tracks",
              abstract_against(test.write("tile_moved.lef", moved)), "pins differ", good)
+    inward = samples.tile_abstract().replace("RECT 2.130 0.000 2.154 0.084", "RECT 2.130 0.000 2.154 0.131", 1)
+    grown = test.good("abstract_compare, scan_en grown into the tile", abstract_against(test.write("tile_inward.lef", inward)))
+    outward = samples.tile_abstract().replace("RECT 2.130 0.000 2.154 0.084", "RECT 2.130 -0.047 2.154 0.084", 1)
+    test.bad("abstract_compare, scan_en grown out of the tile",
+             abstract_against(test.write("tile_outward.lef", outward)), "pins differ", grown)
 
     # Block floorplan
     top = samples.top_layout(sizes)

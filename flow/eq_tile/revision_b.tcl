@@ -22,3 +22,11 @@ set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_A
 # release's 39 ps.
 set clock_cluster_size 40
 set clock_cluster_diameter 50
+
+# Abstract
+# The tile's wire left one pin (cfg_wdata[8]) by a via 24 nm past the pin's
+# end, and the abstract gave the rest of its landing as an obstruction
+# 47 nm long that abuts the pin. The block's wire on that pin then broke the
+# end-of-line keep-out of M5 in every tile (32 markers in the block's
+# sign-off). Stubs under 0.1 um are written as part of their pin.
+set pin_stub_limit 0.1

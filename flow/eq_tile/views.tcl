@@ -41,6 +41,21 @@ proc wire_on_pin {layer x1 y1 x2 y2 pin_shapes} {
     return 0
 }
 
+# The pin shape that an obstruction of the pin's width abuts end to end, if
+# the obstruction is shorter than the limit, or -1
+proc stub_of_pin {layer x1 y1 x2 y2 pin_shapes limit} {
+    set index 0
+    foreach shape $pin_shapes {
+        lassign $shape pin_layer px1 py1 px2 py2
+        if {$pin_layer eq $layer && abs($x1 - $px1) < 1e-4 && abs($x2 - $px2) < 1e-4 && $y2 - $y1 < $limit
+            && (abs($y1 - $py2) < 1e-4 || abs($y2 - $py1) < 1e-4)} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
 # Read one corner alone, so that the view holds only its delays
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
@@ -112,6 +127,31 @@ if {[llength $pin_shapes] == 0} {
     error "views: the abstract has no pin shapes"
 }
 
+# Join short stubs of the tile's own wire to their pins
+# Where the tile's wire leaves a pin by a via just past the pin's end, the
+# writer gives the rest of the via's landing as an obstruction that abuts the
+# pin, and the block's wire on the pin breaks the end-of-line keep-out of M5
+# against its end. A revision that sets pin_stub_limit writes such a stub as
+# part of its pin, whose net it is.
+set stubs [dict create]
+if {[info exists pin_stub_limit]} {
+    set in_obstructions 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstructions 1
+        } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            set index [stub_of_pin $layer $x1 $y1 $x2 $y2 $pin_shapes $pin_stub_limit]
+            if {$index >= 0} {
+                lassign [lindex $pin_shapes $index] pin_layer px1 py1 px2 py2
+                dict set stubs [list $pin_layer $px1 $py1 $px2 $py2] [list $x1 [expr {min($y1, $py1)}] $x2 [expr {max($y2, $py2)}]]
+                dict set stubs obstruction,[list $layer $x1 $y1 $x2 $y2] 1
+            }
+        }
+    }
+    puts "views: [expr {[dict size $stubs] / 2}] stubs of wire joined to their pins"
+}
+
 # Write the corrected obstructions
 set die [$block getDieArea]
 set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
@@ -121,8 +161,18 @@ set lef [open $views/eq_tile.lef w]
 set in_obstructions 0
 set opened 0
 set dropped 0
+set in_pin 0
 foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} {
+        set in_pin 1
+    } elseif {$in_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_pin && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]
+            && [dict exists $stubs [list $layer $x1 $y1 $x2 $y2]]} {
+        puts $lef [format "%sRECT  %s %.3f %s %.3f ;" $indent {*}[dict get $stubs [list $layer $x1 $y1 $x2 $y2]]]
+        continue
+    }
     if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_pin 0
         set in_obstructions 1
         puts $lef $line
         foreach cut $cut_layers {
@@ -136,6 +186,9 @@ foreach line $lines {
     } elseif {$in_obstructions && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
         if {[wire_on_pin $layer $x1 $y1 $x2 $y2 $pin_shapes]} {
             incr dropped
+            continue
+        }
+        if {[dict exists $stubs obstruction,[list $layer $x1 $y1 $x2 $y2]]} {
             continue
         }
         if {$layer eq "M6"} {
