@@ -51,6 +51,19 @@ eq_tile_g19,setup_slack_ns,0.028175
 eq_tile_g19,synth_cells,28817
 eq_tile_g19,timed_endpoints,15744
 eq_tile_g19,wire_length_um,184766
+eq_tile_revb,bench_gbaud_per_pol,17.003
+eq_tile_revb,cell_area_um2,4679.66
+eq_tile_revb,core_area_um2,7457.67
+eq_tile_revb,die_area_um2,7873.26
+eq_tile_revb,excepted_endpoints,0
+eq_tile_revb,exceptions,1
+eq_tile_revb,hold_slack_ns,0.009773
+eq_tile_revb,period_ns,0.941
+eq_tile_revb,power_mw,4.74904
+eq_tile_revb,setup_slack_ns,0.041174
+eq_tile_revb,synth_cells,28401
+eq_tile_revb,timed_endpoints,15744
+eq_tile_revb,wire_length_um,189006
 eq_top,bench_gbaud_per_pol,17.003
 eq_top,cell_area_um2,4525.57
 eq_top,core_area_um2,188817
@@ -107,3 +120,17 @@ eq_top_g19,setup_slack_ns,0.02214
 eq_top_g19,synth_cells,17097
 eq_top_g19,timed_endpoints,26636
 eq_top_g19,wire_length_um,573240
+eq_top_revb,bench_gbaud_per_pol,17.003
+eq_top_revb,cell_area_um2,4717.32
+eq_top_revb,core_area_um2,188817
+eq_top_revb,die_area_um2,190814
+eq_top_revb,excepted_endpoints,332
+eq_top_revb,exceptions,7
+eq_top_revb,hold_slack_ns,0.008614
+eq_top_revb,max_delays_ns,0.941
+eq_top_revb,period_ns,0.941
+eq_top_revb,power_mw,84.1661
+eq_top_revb,setup_slack_ns,0.045319
+eq_top_revb,synth_cells,17079
+eq_top_revb,timed_endpoints,26636
+eq_top_revb,wire_length_um,574699
