@@ -41,9 +41,15 @@ order along each edge.
      - ``eq_tile_eco1``, ``eq_top_eco1``
      - ``make ECO=eco1``, into ``build/eq_tile_eco1`` and
        ``build/eq_top_eco1``
+   * - Revision B, ``g17`` on the release outline
+     - 941 ps, 1.0625 GHz
+     - 17 GBd per polarization
+     - ``eq_tile_revb``, ``eq_top_revb``
+     - ``make REV=b``, into ``build/eq_tile_revb`` and
+       ``build/eq_top_revb``
 
 The hand-off of each build comes from ``make handoff`` with the same
-variable (``GRADE=g19``, ``OUTLINE=compact`` or ``ECO=eco1``). What differs
+variable (``GRADE=g19``, ``OUTLINE=compact``, ``ECO=eco1`` or ``REV=b``). What differs
 between the builds at the block's ports and views is given in the
 Covellite-EQ integration notes, and each release with its commit in
 Covellite-EQ releases. What is signed off and what stays open is given in
@@ -66,12 +72,14 @@ KLayout merges the GDS.
    * - ``make ci``
      - The test command: bench, mutants and coverage, the tile's flow
        through global placement with its equivalence proof, the early
-       sign-off of both levels in all three builds, ECO 1's patches, its
-       patched model's tests and its levels' lock, design and tile bench,
-       and the project's own checks. ECO 1's layouts, proofs and the rest of
-       its sign-off are left to ``make ECO=eco1 signoff``. In a fresh clone of
-       ``4755952`` with an empty ``HOME``, ``.ci/run`` gave 31 passed, 0
-       failed, in about 15 minutes
+       sign-off of both levels in the three released builds and in
+       revision B, ECO 1's patches, its patched model's tests and its
+       levels' lock, design and tile bench, revision B's lock, design and
+       tile bench, and the project's own checks. ECO 1's layouts, proofs
+       and the rest of its sign-off are left to ``make ECO=eco1 signoff``,
+       and revision B's layouts and the rest of its sign-off to ``make
+       REV=b signoff``. In a fresh clone of ``472af15`` with an empty
+       ``HOME``, ``.ci/run`` gave 38 passed, 0 failed, in about 16 minutes
    * - ``make``
      - Both levels to GDS and their views (LEF, Liberty at SS, TT and FF,
        netlist, SPEF, GDS) in ``build/``
@@ -193,6 +201,25 @@ the tile's proof against the patched RTL resynthesized and the block's
 The first build of the ECO is run 24 (runs: ECO 1), and its release run is
 run 25 (runs: Release 1.3).
 
+Revision B
+----------
+
+Revision B takes ECO 1 into a whole build of the 17 GBd grade on the
+release outline (Covellite-EQ specification, Revision B). make copies the
+RTL, the model and the bench under ``build/revb/src``, applies ECO 1's
+patches from ``eco/eco1/`` as for the ECO build, and takes that copy through
+every stage from synthesis, with the release's outline, pins, layers, M6
+bands, grid, bumps and scan chains. Its own settings, which follow the
+release's in every stage, are in ``flow/eq_tile/revision_b.tcl`` and
+``flow/eq_top/revision_b.tcl``: the DC clock gates are barred, the tree
+builder takes every buffer size, the tile's sinks are gathered in clusters
+of up to 40 over up to 50 um, and a wire stub under 0.1 um at a pin is
+written into the tile's abstract as part of the pin. ``REV=b`` with
+``GRADE``, ``OUTLINE`` or ``ECO`` stops with a message.
+
+Revision B is signed off. Its baseline, the levers and their figures are in
+runs: Revision B, and its release run is run 29 (runs: Release 1.4).
+
 RTL freeze and outlines
 -----------------------
 
@@ -271,6 +298,11 @@ clone's commit, and the ``--release`` runs ran there.
      - ``bb778e5``
      - ``8f5d8d1``
      - 1.3, ``3723648``
+   * - Revision B
+     - 29 (runs: Release 1.4)
+     - ``472af15``
+     - ``9aedfe8``
+     - 1.4, named in Covellite-EQ releases
 
 Run 20, the release run of 1.1, ran ``make``, ``make handoff``, ``make
 handoff-alone views-check`` and ``make signoff SIGNOFF_OPTIONS=--record``
@@ -287,7 +319,10 @@ which release 1.1's four levels were rebuilt with the same layouts, byte for
 byte, and the same recorded figures (runs: Release 1.2). ECO 1's figures
 come from run 25, the release run of 1.3, in which release 1.2's six levels
 were rebuilt with the same layouts, byte for byte (runs: Release 1.3, and
-runs: ECO 1 for run 24, the ECO's first build).
+runs: ECO 1 for run 24, the ECO's first build). Revision B's figures come
+from run 29, the release run of 1.4, in which release 1.2's six levels and
+the ECO build were rebuilt with the same layouts, byte for byte (runs:
+Release 1.4, and runs: Revision B for runs 26 to 28).
 
 Targets and results of every build
 ----------------------------------
@@ -301,6 +336,7 @@ Targets and results of every build
      - ``g19`` in run 20
      - Compact outline in run 23
      - ECO 1 in run 25
+     - Revision B in run 29
      - State
    * - RTL matches the model bit for bit
      - Polarization-rotation workload, all 16 subcarriers
@@ -310,14 +346,16 @@ Targets and results of every build
      - The patched bench and the cases that the patched model makes, on
        the patched RTL and both levels' netlists. Six runs fail on the
        released RTL
-     - Closed in all four builds
+     - The patched bench and cases on the patched RTL and both levels' netlists
+     - Closed in all five builds
    * - Throughput (``bench_gbaud_per_pol``)
      - At least 17.0 / 19.0 GBd per polarization
      - 17.003 at 0.941 ns
      - 19.002 at 0.842 ns
      - 17.003 at 0.941 ns
      - 17.003 at 0.941 ns
-     - Closed in all four builds
+     - 17.003 at 0.941 ns
+     - Closed in all five builds
    * - Tile sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 27 checks. Release SIGNOFF PASS, 28 checks
@@ -325,7 +363,8 @@ Targets and results of every build
      - SIGNOFF PASS, 27 checks. Release SIGNOFF PASS, 28 checks
      - SIGNOFF OPEN, 28 checks passed, ``equiv`` open as a fault of the
        command. The project's proof of the same netlists passes
-     - Closed in three builds, open for ECO 1 (tool)
+     - SIGNOFF PASS, 28 checks. Release SIGNOFF PASS, 29 checks
+     - Closed in four builds, open for ECO 1 (tool)
    * - Block sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks. Release SIGNOFF PASS, 30 checks
@@ -333,7 +372,8 @@ Targets and results of every build
      - SIGNOFF PASS, 29 checks. Release SIGNOFF PASS, 30 checks
      - SIGNOFF OPEN, 29 checks passed, ``levels`` open with the tile's
        run
-     - Closed in three builds, open for ECO 1 (tool)
+     - SIGNOFF PASS, 29 checks. Release SIGNOFF PASS, 30 checks
+     - Closed in four builds, open for ECO 1 (tool)
    * - Setup at SS, 5% OCV
      - WNS >= 0 at 941 / 842 ps, each level and flat
      - Tile +37.1 ps, block +34.3 ps, flat +33.5 ps
@@ -341,14 +381,16 @@ Targets and results of every build
      - Tile +50.4 ps, block +53.8 ps, flat +49.5 ps
      - Tile +37.1 ps, block +34.3 ps, flat +33.5 ps. Into the bit-0
        error flops +559.9 ps (+607.8 ps before)
-     - Closed in all four builds
+     - Tile +41.2 ps, block +45.3 ps, flat +37.6 ps
+     - Closed in all five builds
    * - Hold at SS and FF
      - WNS >= 0
      - At FF, tile +9.4 ps, block +9.4 ps, flat +6.9 ps
      - At FF, tile +9.5 ps, block +6.7 ps, flat +6.3 ps
      - At FF, tile +9.5 ps, block +8.9 ps, flat +2.3 ps
      - At FF, tile +9.4 ps, block +9.4 ps, flat +7.0 ps
-     - Closed in all four builds
+     - At FF, tile +9.8 ps, block +8.6 ps, flat +2.5 ps
+     - Closed in all five builds
    * - Tap accumulate, one cycle
      - Worst path of every instance met at SS
      - Every instance +37.0 ps into an accumulator and +41.8 ps between
@@ -359,35 +401,41 @@ Targets and results of every build
        accumulators
      - Every instance +37.0 ps into an accumulator and +41.8 ps between
        accumulators
-     - Closed in all four builds
+     - +41.0 ps into an accumulator, +53.1 ps between accumulators
+     - Closed in all five builds
    * - Tap update latency
      - At most 14 cycles
      - 12 cycles, by construction and in the bench
      - The same 12 cycles
      - The same 12 cycles
      - The same 12 cycles
-     - Closed in all four builds
+     - 12 cycles
+     - Closed in all five builds
    * - SLVT share
      - At most 28% per level
      - Tile 0.70%, top 7.21% of its own cells
      - Tile 9.98%, top 10.04% of its own cells
      - Tile 0.87%, top 8.17% of its own cells
      - Tile 0.70%, top 7.21% of its own cells
-     - Closed in all four builds
+     - Tile 0.75%, top 8.06% of its own cells
+     - Closed in all five builds
    * - Static IR drop
      - 3% per rail, shared as tile 1.0% and top 2.0%
      - Tile 0.22%, top 1.38%, each tile at its measured 5.13 mW
      - Tile 0.26%, top 1.61%, each tile at its measured 5.41 mW
      - Tile 0.22%, top 1.30%, each tile at its measured 5.12 mW
      - Tile 0.22%, top 1.38%, each tile at its measured 5.13 mW
-     - Closed in all four builds
+     - Tile 0.17%, top 1.30%, each tile at its own 4.749 mW
+     - Closed in all five builds
    * - Power, workload at TT
-     - No target, reported
+     - No target, reported; revision B at most 4.80 mW a tile and 85.0 mW
+       a block
      - Tile 5.13 mW, block 90.5 mW
      - Tile 5.41 mW, block 96.0 mW
      - Tile 5.12 mW, block 90.8 mW
      - Tile 5.13 mW, block 90.5 mW
-     - Reported
+     - Tile 4.749 mW, block 84.17 mW, against 4.80 mW and 85.0 mW
+     - Reported; revision B's budgets met
    * - Tile outline
      - At most 7,881 um2. The grade keeps 1.0's, and the compact outline
        has its own
@@ -399,7 +447,8 @@ Targets and results of every build
      - 62.208 x 126.360 um (7,860.6 um2, limit 7,881), 58.05% utilization
        at the floorplan
      - The release outline, unchanged
-     - Closed in all four builds
+     - The release outline, 58.1% utilization after the scan swap
+     - Closed in all five builds
    * - Block outline
      - Rectangle of 1.9:1 to 2.1:1, channels at most 12 um, at most
        190,814 um2 (compact outline: 172,000 um2, west column at its least
@@ -410,14 +459,16 @@ Targets and results of every build
        channels 9.72 to 10.37 um, west column at its least width (20.74
        um)
      - The release outline, unchanged
-     - Closed in all four builds
+     - The release outline
+     - Closed in all five builds
    * - Channels hold only routing, repeaters and clock buffers
      - No logic cell in a channel
      - None (floorplan check)
      - None (floorplan check)
      - None (floorplan check)
      - None (floorplan check)
-     - Closed in all four builds
+     - None (floorplan check)
+     - Closed in all five builds
    * - Tile size
      - About 28,000 cells
      - 28,165 cells at synthesis, ``TAPS`` 4
@@ -425,13 +476,15 @@ Targets and results of every build
      - 28,165 cells at synthesis, ``TAPS`` 4
      - The released 28,165 cells at synthesis and 8 added by the ECO. The
        patched RTL resynthesized for the proofs has 28,401 (``synth_cells``)
-     - Closed in all four builds
+     - 28,401 cells at synthesis of the patched RTL
+     - Closed in all five builds
    * - Top size, own cells
      - Planned at 17,087 cells (first estimate 14,000)
      - 17,087 cells at synthesis
      - 17,097 cells at synthesis (``synth_cells``, recorded in run 20)
      - 17,093 cells at synthesis
      - Release 1.2's 17,087 cells at synthesis
+     - 17,079 cells at synthesis
      - Closed, the specification gives the split by unit
    * - Scan
      - 8 chains a tile, 6 at the top (5 on ``clk``, 1 on ``hclk``)
@@ -443,7 +496,8 @@ Targets and results of every build
        final netlists
      - The same chains and lengths as ``g17``. Every chain shifts on the
        ECO's netlists
-     - Closed in all four builds
+     - The release's chain lengths, every chain shifts
+     - Closed in all five builds
    * - Hand-off and releases
      - One clean rebuild passes all of it, at each grade
      - ``make handoff`` gives 30 files with their list and 12 plain SDC
@@ -457,4 +511,8 @@ Targets and results of every build
      - ``make ECO=eco1 handoff`` gives 30 files in ``build/handoff_eco1``
        and 12 plain SDC files, each read alone. Views within 1.9 ps of flat
        timing
-     - Closed, release 1.1 at ``ada5ed5`` and 1.2 (Covellite-EQ releases)
+     - ``make REV=b handoff`` gives 30 files in ``build/handoff_revb`` and
+       12 plain SDC files, each read alone. Views within 2.5 ps of flat
+       timing
+     - Closed, release 1.1 at ``ada5ed5``, 1.2 and 1.4 (Covellite-EQ
+       releases)

@@ -215,6 +215,109 @@ names its commit. A chip that mixes an ECO 1 block with a release 1.2 model
 of the equalizer sees other squared errors and, at small ``k``, other taps
 and symbols.
 
+Revision B
+----------
+
+Revision B is the drop-in for the 17 GBd block on the release outline with
+ECO 1's function (Covellite-EQ specification, Revision B). It is built anew
+from synthesis with ``make REV=b`` (levels ``eq_tile_revb`` and
+``eq_top_revb``, hand-off in ``build/handoff_revb``), so every proof compares
+its layout with its own synthesis. Its ports, pin shapes and pin order,
+outlines, layers, M6 bands, power grid, bumps, scan chains, latencies and
+constraints are those of release 1.2, so your floorplan and routing do not
+change. Its clock trees are lighter: the tile draws 4.749 mW and the block
+84.17 mW on the sign-off's workload at TT, against 5.128 mW and 90.53 mW
+for the ECO build (run 29).
+
+Revision B serves only a chip on the release outline at 941 ps. The 19 GBd
+grade and the compact outline keep the -8 clamp of releases 1.0 to 1.2, so a
+chip built on either of them cannot take revision B, and an ECO 1 function
+at those builds needs a revision of its own.
+
+Against release 1.2's views (run 29 rebuilt release 1.2 beside revision B,
+with final layouts and netlists equal by hash to run 25's), the files
+compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Against release 1.2
+     - What you do
+   * - ``eq_tile.lef``, ``eq_top.lef``
+     - The same size, class, 161 and 1,656 pins, each with its direction,
+       layer and shapes; only the tile's ``cfg_wdata[8]`` reaches 47 nm
+       further into the tile, where the tile's own wire leaves it. The
+       obstructions of M2 to M7 follow the new routing (the tile's M6
+       obstructions cover 3,742 um2 against 3,548, all outside the M6
+       bands)
+     - Swap both; the floorplan and the top's routing channels are
+       unchanged
+   * - ``eq_tile.gds``, ``eq_top.gds``
+     - Differ: a new layout of every tile and of the top
+     - Swap both
+   * - ``eq_tile.v``, ``eq_top.v``, ``eq_tile.spef``, ``eq_top.spef``
+     - Differ: a new synthesis, clock trees and routing
+     - Swap all four for gate-level simulation and flat timing
+   * - ``eq_tile_*.lib``, ``eq_top_*.lib``
+     - Differ: every timing arc, and the tile's clock-pin insertion (at the
+       least input slew 180.1 ps at SS, 137.7 ps at TT and 114.5 ps at FF,
+       against 165.7, 125.1 and 102.6 ps)
+     - Swap all six
+   * - ``eq_tile_*.sdc``, ``eq_top_*.sdc``
+     - The same budgets and exceptions; the port delays count from
+       revision B's own clock arrivals, so their values move with the
+       insertion (the block's ``samp_*`` maximum input delay at SS from
+       954.5 to 963.8 ps)
+     - Swap all twelve if you time a level alone
+
+The block's clock insertion moves by more than 10 ps at SS and TT, which is
+a change that your chip must take. Balance the block's clock pin to the new
+mean insertion in the table below, not to release 1.2's, or the sample and
+symbol ports lose the difference from their 376 ps budgets. The figures are
+from ``make REV=b clock-report`` in run 29, measured as for the table under
+Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Mean insertion, release 1.2 (ps)
+     - Mean insertion, revision B (ps)
+     - Change (ps)
+     - Skew, revision B (ps)
+   * - SS
+     - ``clk``
+     - 574.7
+     - 592.9
+     - +18.2
+     - 40.5
+   * - TT
+     - ``clk``
+     - 441.6
+     - 454.2
+     - +12.6
+     - 33.2
+   * - FF
+     - ``clk``
+     - 366.5
+     - 376.3
+     - +9.8
+     - 40.1
+   * - SS
+     - ``hclk``
+     - 108.7
+     - 105.0
+     - -3.7
+     - 2.3
+
+Most of the change comes from the tile: its clock gates, sized among ICGx1
+to ICGx5 instead of the DC gates, and its larger sink clusters put about
+14 ps more between the tile's clock pin and its registers at SS, and the
+top's tree follows the tiles' pins. The AHB-Lite budgets of 1.375 ns count
+from ``hclk``'s insertion in the same way, which moved by less than 10 ps.
+
 Outline and orientation
 -----------------------
 

@@ -14,7 +14,8 @@ that release. From 1.1 on, a release holds both speed grades: ``make``,
 ``OUTLINE=compact`` builds and signs off the compact outline at the 17 GBd
 grade (``eq_tile_compact``, ``eq_top_compact``). From 1.3 on, the same with
 ``ECO=eco1`` builds ECO 1 on the 17 GBd layouts of the release outline
-(``eq_tile_eco1``, ``eq_top_eco1``).
+(``eq_tile_eco1``, ``eq_top_eco1``). From 1.4 on, the same with ``REV=b``
+builds and signs off revision B (``eq_tile_revb``, ``eq_top_revb``).
 Tags are a convenience and are not relied on: the commits below are. Later
 commits that change only documents keep a release's figures.
 
@@ -58,6 +59,15 @@ commits that change only documents keep a release's figures.
        six levels, whose layouts are unchanged. Not signed off: the tile's
        equivalence with the resynthesized RTL, and the block's ``levels``
        item that follows it, stay open as faults of the sign-off command.
+   * - 1.4
+     - This list's commit
+     - 29 (runs: Release 1.4)
+     - Revision B: ECO 1's function built anew from synthesis on the 17 GBd
+       release outline, with lighter clock trees (4.749 mW a tile, 84.17 mW
+       for the block), built with ``REV=b`` beside release 1.2's six levels
+       and the ECO build, whose layouts are unchanged. Signed off. The
+       block's mean clock insertion moved by +18.2 ps at SS, a change that
+       the chip must take.
 
 Release 1.0
 -----------
@@ -237,3 +247,61 @@ documents; this command prints nothing:
 
    git diff --stat bb778e5 3723648 -- rtl tb tests model constraints flow checks \
        signoff tools Makefile design.json designs eco .ci
+
+Release 1.4
+-----------
+
+Release 1.4 was made by run 29, from a fresh clone of ``472af15`` with an
+empty ``build/``: ``make REV=b``, ``make REV=b handoff``, ``make REV=b
+handoff-alone views-check``, ``make REV=b clock-report`` and ``make REV=b
+signoff SIGNOFF_OPTIONS=--record`` (runs: Release 1.4). The other builds
+were rebuilt with ``make ECO=eco1``, ``make GRADE=g19`` and ``make
+OUTLINE=compact``, and release 1.2's six levels and the ECO build came out
+byte for byte as in run 25. Revision B is signed off: the whole sign-off
+gave SIGNOFF PASS at ``eq_tile_revb`` (28 checks) and ``eq_top_revb`` (29
+checks), the project's checks, flat timing and the tap-loop report passed,
+and ``--release`` gave SIGNOFF PASS at both levels (29 and 30 checks, ``record``
+included). ``signoff/pending`` holds no row of
+revision B.
+
+Changes since 1.3, from ``git log 3723648..472af15``:
+
+* Revision B: ``make REV=b`` copies the sources, applies ECO 1's patches
+  from ``eco/eco1/`` (``eco/eco1/sources.mk``, which the ECO build shares)
+  and takes the copy through every stage into ``build/eq_tile_revb`` and
+  ``build/eq_top_revb``; the stage scripts read the revision and source
+  ``flow/eq_tile/revision_b.tcl`` and ``flow/eq_top/revision_b.tcl`` after
+  the release's settings. ``REV=b`` with ``GRADE``, ``OUTLINE`` or ``ECO``
+  stops with a message.
+* Revision B's settings: the DC clock gates barred, every buffer size for
+  the tree builder, the tile's sinks in clusters of up to 40 over up to
+  50 um, and a wire stub under 0.1 um at a pin written as part of the pin in
+  the tile's abstract. The tile's clock tree script takes the cluster
+  settings where a revision gives them, and the view script the stub limit.
+* ``signoff/eq_tile_revb.toml`` and ``signoff/eq_top_revb.toml`` with the
+  locked limits and power budgets, the planted -8 clamp as a fault, and the
+  block counting each tile at the tile's own run; ``designs/eq_tile_revb.json``
+  and ``designs/eq_top_revb.json``.
+* The project's checks add the comparison of revision B's tile abstract with
+  release 1.2's (``checks/abstract_compare.py``, in the self-test too); CI
+  adds revision B's sources, its levels' lock and design, the tile's bench
+  and both levels' early sign-off; ``flow/common/power_groups.py`` sorts the
+  sign-off's power by group and ``flow/common/power_estimate.tcl`` estimates
+  a stage's power; ``make REV=b pictures`` draws the tile's clock tree.
+* The specification states revision B's plan and budgets, the design review
+  its findings B1 to B5, and the integration notes which views change and
+  the new clock insertion. The README is shorter, with the detail in
+  Covellite-EQ builds and Covellite-EQ sign-off status. The ECO 1 close-up
+  draws its legend below the layout.
+* The frozen RTL, bench, cases, constraints and ECO 1's patches are as in
+  1.3 (``git diff 3723648 472af15 -- eco/eco1/*.patch eco/eco1/faults``
+  prints nothing).
+
+The release commit adds to ``472af15`` only the recorded
+figures (``runs/signoff.csv``), the run records and the documents; this
+command prints nothing:
+
+.. code-block:: sh
+
+   git diff --stat 472af15 RELEASE -- rtl tb tests model constraints flow checks \
+       signoff/*.toml signoff/faults tools Makefile design.json designs eco .ci

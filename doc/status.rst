@@ -2,8 +2,10 @@ Covellite-EQ sign-off status
 ============================
 
 Covellite-EQ is signed off at both grades and on both outlines, as release
-1.2 built them. It is released as 1.3, which adds ECO 1, and ECO 1 is not
-signed off (see ECO 1 below).
+1.2 built them, and as revision B, which takes ECO 1's function into a whole
+build of the release outline at 17 GBd with less power (see Revision B
+below). Revision B is released as 1.4. ECO 1 itself, released as 1.3, is
+not signed off (see ECO 1 below).
 
 In run 23, from a fresh clone with an empty ``build/``, ``make signoff`` of
 each build gave SIGNOFF PASS at its tile and block with the outline goals.
@@ -42,6 +44,11 @@ same run with final DEF, GDS and netlists byte for byte those of release
      - SIGNOFF OPEN (run 25)
      - SIGNOFF FAIL on its two open items (run 25)
      - 1.3, ``3723648``
+   * - Revision B
+     - ``eq_tile_revb``, ``eq_top_revb``
+     - SIGNOFF PASS (run 29)
+     - SIGNOFF PASS (run 29)
+     - 1.4, named in Covellite-EQ releases
 
 The figures of each build, and the runs and commits that they come from, are
 given in Covellite-EQ builds.
@@ -57,7 +64,10 @@ products anew for any edit of the RTL. The project's equivalence checker
 proves the same pair equal in its place (``make ECO=eco1 eco-equiv``), so
 both items stand in ``signoff/pending`` as faults of the command (runs:
 ECO 1). The release runs of run 25 gave SIGNOFF FAIL at both levels,
-because the release bars take no open item (runs: Release 1.3).
+because the release bars take no open item (runs: Release 1.3). The check
+was run again alone (``--only equiv``) on the ECO build's layout beside run
+26, with the same sign-off version, 1.6d, and left the same 112 registers
+undecided.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +84,21 @@ because the release bars take no open item (runs: Release 1.3).
    * - ``eq_top_eco1:levels``
      - Fault of the command. It follows ``eq_tile_eco1:equiv``, which
        leaves the tile's whole run open
+
+Revision B
+----------
+
+Revision B builds the patched sources of ECO 1 through the whole flow, so
+the sign-off proves its layout against its own synthesis, and both ``equiv``
+and ``rtl`` pass at the tile with no pending item (runs: Revision B). Its
+clock trees bar the DC clock gates, use every buffer size and, in the tile,
+gather the sinks in clusters of up to 40 over up to 50 um. The tile draws
+4.749 mW against its budget of 4.80 mW, and the block 84.17 mW against
+85.0 mW, each tile counted at the tile's own run. The block's mean clock
+insertion grew by 18.2 ps at SS, 12.6 ps at TT and 9.8 ps at FF against
+release 1.2's, over the 10 ps that the specification keeps at SS and TT,
+so the new figures stand in the integration notes as a change that the chip
+must take. ``signoff/pending`` holds no row of revision B.
 
 DRC sample
 ----------
@@ -118,8 +143,36 @@ Release 1.1, Release 1.2).
 Open weaknesses
 ---------------
 
-These weaknesses stay open. None of them is a missed target of the three
+These weaknesses stay open. None of them is a missed target of the four
 signed-off builds.
+
+Revision B
+~~~~~~~~~~
+
+* The block's mean clock insertion is 18.2 ps later at SS and 12.6 ps
+  later at TT than release 1.2's, over the 10 ps that the specification
+  keeps. The tile's clock gates among ICGx1 to ICGx5 and its larger sink
+  clusters add about 14 ps inside the tile at SS, and the top's tree
+  follows the tiles' pins. A ``BUFx16f`` root in the tile took 4 ps off and
+  was not enough. The figures stand in the integration notes as a change
+  that the chip must take.
+* Flat hold at FF in the functional mode is +2.5 ps, against +7.0 ps in
+  release 1.2 (run 29). It lies inside the block, not on a top-to-tile path
+  (the boundary's worst is +17.0 ps). Each level alone keeps its 8.6 ps
+  and 9.8 ps.
+* The levers were judged by the project's estimate at the tile's tree
+  repair, on the activities of run 26's workload, and confirmed with the
+  sign-off's power check on the routed levels. Flat timing and the
+  tap-loop report ran on run 28's and run 29's layouts, not on each layout
+  of the trials.
+* The tree builder's result depends on the placement: barring the DC gates
+  from the first stage changed the placement and took the tile's estimate
+  from 4.821 to 4.928 mW at the same tree settings, before the cluster
+  settings brought it to 4.795 mW. A later change of placement can move
+  the tile's power by about 0.1 mW.
+* The tile's abstract writes one 47 nm wire stub at pin ``cfg_wdata[8]``
+  as part of the pin, so that pin reaches 47 nm further into the tile than
+  in release 1.2 (the block's routing check then passes).
 
 The ECO 1 build
 ~~~~~~~~~~~~~~~

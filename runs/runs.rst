@@ -505,3 +505,91 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,526
      - Release 1.3
+   * - 26
+     - ``eq_tile_revb``
+     - ``5705b31``, revision settings empty
+     - Revision B with the release settings, to GDS, and the sign-off's power check: 5.180 mW
+     - +50.5 (flow)
+     - 0
+     - +9.6 (FF, flow)
+     - 0
+     - 0
+     - 4,696
+     - Revision B
+   * - 26
+     - ``eq_top_revb``
+     - ``5705b31``, revision settings empty
+     - The same, power check: own cells 8.986 mW
+     - +37.3 (flow)
+     - 0
+     - +10.0 (FF, flow)
+     - 0
+     - 0
+     - 
+     - Revision B
+   * - 27
+     - ``eq_tile_revb``
+     - ``0556e6f``
+     - Clock tree levers judged after the tree's repair; DC gates barred, every buffer size, clusters of 40 sinks over 50 um; power check 4.749 mW
+     - +41.0 (flow)
+     - 0
+     - +9.8 (FF, flow)
+     - 0
+     - 0
+     - 4,680
+     - Revision B
+   * - 27
+     - ``eq_top_revb``
+     - ``0556e6f``
+     - DC gates barred, every buffer size; power check, own cells 7.938 mW
+     - +44.0 (flow)
+     - 0
+     - +9.7 (FF, flow)
+     - 0
+     - 0
+     - 
+     - Revision B
+   * - 28
+     - ``eq_tile_revb``
+     - ``3a62105``
+     - Fresh clone, whole sign-off, SIGNOFF PASS (28 checks), 4.749 mW
+     - +41.2
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 4,680
+     - Revision B
+   * - 28
+     - ``eq_top_revb``
+     - ``3a62105``
+     - Whole sign-off, SIGNOFF FAIL on routing alone: 32 end-of-line keep-out markers at one pin of each tile; 83.92 mW
+     - +41.9
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 32
+     - 4,505
+     - Revision B
+   * - 29
+     - ``eq_tile_revb``
+     - ``472af15``
+     - Release 1.4: fresh clone, whole sign-off with ``--record``, SIGNOFF PASS (28 checks), then ``--release`` SIGNOFF PASS
+     - +41.2
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 4,680
+     - Release 1.4
+   * - 29
+     - ``eq_top_revb``
+     - ``472af15``
+     - Release 1.4: whole sign-off with ``--record``, SIGNOFF PASS (29 checks), 84.17 mW, every project check passed, then ``--release`` SIGNOFF PASS
+     - +45.3
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,717
+     - Release 1.4
