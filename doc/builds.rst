@@ -302,7 +302,7 @@ clone's commit, and the ``--release`` runs ran there.
      - 29 (runs: Release 1.4)
      - ``472af15``
      - ``9aedfe8``
-     - 1.4, named in Covellite-EQ releases
+     - 1.4, ``6dff385``
 
 Run 20, the release run of 1.1, ran ``make``, ``make handoff``, ``make
 handoff-alone views-check`` and ``make signoff SIGNOFF_OPTIONS=--record``

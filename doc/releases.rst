@@ -60,7 +60,7 @@ commits that change only documents keep a release's figures.
        equivalence with the resynthesized RTL, and the block's ``levels``
        item that follows it, stay open as faults of the sign-off command.
    * - 1.4
-     - This list's commit
+     - ``6dff385``
      - 29 (runs: Release 1.4)
      - Revision B: ECO 1's function built anew from synthesis on the 17 GBd
        release outline, with lighter clock trees (4.749 mW a tile, 84.17 mW
@@ -297,11 +297,11 @@ Changes since 1.3, from ``git log 3723648..472af15``:
   1.3 (``git diff 3723648 472af15 -- eco/eco1/*.patch eco/eco1/faults``
   prints nothing).
 
-The release commit adds to ``472af15`` only the recorded
+The release commit, ``6dff385``, adds to ``472af15`` only the recorded
 figures (``runs/signoff.csv``), the run records and the documents; this
 command prints nothing:
 
 .. code-block:: sh
 
-   git diff --stat 472af15 RELEASE -- rtl tb tests model constraints flow checks \
+   git diff --stat 472af15 6dff385 -- rtl tb tests model constraints flow checks \
        signoff/*.toml signoff/faults tools Makefile design.json designs eco .ci

@@ -48,7 +48,7 @@ same run with final DEF, GDS and netlists byte for byte those of release
      - ``eq_tile_revb``, ``eq_top_revb``
      - SIGNOFF PASS (run 29)
      - SIGNOFF PASS (run 29)
-     - 1.4, named in Covellite-EQ releases
+     - 1.4, ``6dff385``
 
 The figures of each build, and the runs and commits that they come from, are
 given in Covellite-EQ builds.
