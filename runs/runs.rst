@@ -2,7 +2,8 @@ Covellite-EQ runs
 =================
 
 Each row is one run of the flow that decided something. The mutant runs of
-the bench are recorded apart, in Mutants and the tests they asked for. Slacks are at SS
+the bench are recorded apart, in Mutants and the tests they asked for, and
+work that ran no flow, such as the record Register crossing, has no row. Slacks are at SS
 (0.63 V, 100 C) with 5% OCV and the specification's uncertainties, in ps.
 Until the clock tree is built they use ideal clocks and wires estimated from
 placement. Area is the placed standard-cell area without taps and fill.
