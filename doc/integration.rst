@@ -490,9 +490,37 @@ your grid against the block's limit, it can take no more than that.
 Clocks
 ------
 
-The block has two clocks, which are asynchronous to each other. Every signal
-that crosses between them is synchronized inside the block, so you need no
-relation of phase or frequency between them.
+The block has two clocks, ``clk`` and ``hclk``, with no relation of phase
+between them. Every signal that crosses between them is synchronized inside
+the block, or is a payload held while a synchronized request or acknowledge
+is pending.
+
+The register crossing needs one relation of frequency, which holds while
+both clocks run. The ``clk`` period must be shorter than the ``hclk`` period
+by at least 0.471 ns, half of the delay to which the constraints bound each
+crossing path. That bound is one functional ``clk`` period: 941 ps at
+``g17``, and 842 ps at ``g19``, which the same figure covers.
+
+.. code-block:: text
+
+   T(clk) <= T(hclk) - 0.471 ns
+
+The functional clocks meet it with 1.088 ns to spare at ``g17`` (941 ps
+against 2.5 ns). The relation is what lets a write in flight when
+``hresetn`` falls be taken, if at all, before the crossing loads its payload
+again (Covellite-EQ specification, Resets), and that after either reset the
+compute side sees the request low before the next access raises it.
+With a slower ``clk``, an access can hold ``hreadyout`` low until
+``hresetn``, the first access after ``hresetn`` can take the reply of the
+access that the reset abandoned, and a write in flight when ``hresetn`` falls
+can land with a mix of its own and a cleared address and data.
+
+Shift mode runs both clocks at 10 ns, which breaks the relation. At those
+clocks ``rst_n`` may be applied at any time and accesses complete, but
+``hresetn`` must not be applied while an access waits (``hreadyout`` low).
+
+Either clock may stop, between whole cycles, while neither reset is applied.
+An access in flight then waits until both run again.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +638,9 @@ At the functional clocks the longer part of the ``rst_n`` minimum is the 24
 ``clk`` cycles (22.6 ns against 20 ns). In shift mode, with both clocks at
 10 ns, it is 240 ns.
 
-While ``rst_n`` is low, samples are ignored and ``sym_valid`` is low. The
-fabric domain keeps running. ``ID`` and ``STATUS`` answer OKAY, and any
+From the first ``clk`` edge after ``rst_n`` falls until it rises, samples
+are ignored and ``sym_valid`` and ``sym_data`` are low. The fabric domain
+keeps running. ``ID`` and ``STATUS`` answer OKAY, and any
 access to compute-domain state ends with ERROR. ``STATUS.compute_reset``
 reads 1 from 2 or 3 ``hclk`` edges after ``rst_n`` falls. An access that was
 waiting when ``rst_n`` fell ends with ERROR, or completes with the data read
@@ -620,21 +649,20 @@ the reset, so every compute-domain register reads its reset value.
 
 After ``rst_n`` rises, the block ignores samples at the first two rising
 edges of ``clk`` and accepts them from the third, so a strobe at the third
-edge starts the first frame. On the bus, count the cycle that begins at the
-first ``hclk`` edge after ``rst_n`` rises as the first. An access to compute
-state whose address phase lies in that cycle ends with ERROR. In the second
-to fourth cycle it may end with ERROR or complete, and from the fifth cycle
-on it completes.
+edge starts the first frame. On the bus, an access to compute state
+completes from the fifth ``hclk`` cycle on, counting the cycle that begins at
+the first ``hclk`` edge after ``rst_n`` rises as the first. The interface
+description gives which accesses before that end with ERROR (Covellite-EQ
+interface, AHB-Lite slave).
 
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low from the
 first ``hclk`` edge of the reset, and the compute domain goes on equalizing
 with its configuration. An access in flight when ``hresetn`` falls is
-abandoned. A write in flight may or may not land, and if it lands it writes
-its own data. The master may change ``hwdata`` and the other inputs with
-``hresetn``. A transfer in the first cycle after ``hresetn`` rises is
-accepted, and it may wait while the compute side finishes the handshake that
-the reset abandoned. ``STATUS.compute_reset`` reads 0 in the first two cycles
-after ``hresetn`` rises, whatever the state of the compute domain.
+abandoned. The interface description gives what becomes of a write in
+flight, how long the first access after the reset may wait, and what
+``STATUS.compute_reset`` reads in the first cycles after it (Covellite-EQ
+interface, AHB-Lite slave). The master may change ``hwdata`` and the other
+inputs with ``hresetn``, with the clocks in the relation given under Clocks.
 
 Applied together, in either order and overlapping, each reset needs its own
 minimum length. Both domains are then cleared and an access in flight is

@@ -125,8 +125,9 @@ There is no backpressure. ``sym_valid`` is the OR of the 16 tiles' own
 valids. A tile whose valid is low in a cycle drives zero in its 32-bit field,
 so a tile that is off or still waiting for a strobe never shows a stale
 symbol. With all tiles on and the input valid every cycle, ``sym_valid`` is
-set every cycle once the pipeline has filled, and a symbol appears 7 cycles
-after its samples.
+set every cycle once the pipeline has filled. The latency from
+``samp_data`` to ``sym_data`` is given in the Covellite-EQ specification,
+Pipeline and latency.
 
 AHB-Lite slave
 --------------
@@ -139,6 +140,9 @@ The slave is 32 bits wide on ``hclk``. Ports are ``hsel``, ``haddr[15:0]``,
 A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans`` NONSEQ
 or SEQ. IDLE and BUSY get a zero-wait OKAY. ``hburst``, ``hprot`` and
 ``hmastlock`` are ignored, so each beat of a burst is a transfer of its own.
+``hreadyout`` is high whenever the slave has no data phase in progress. The
+rules of this section hold with the two clocks in the relation that the
+register crossing needs (Covellite-EQ integration notes, Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -146,45 +150,86 @@ or SEQ. IDLE and BUSY get a zero-wait OKAY. ``hburst``, ``hprot`` and
    * - Case
      - Response
    * - ``hsize`` other than word, or ``haddr[1:0]`` not zero
-     - ERROR
+     - ERROR, with no wait state
    * - Address not in the map, or a tap beyond ``8*TAPS - 1``
-     - ERROR
+     - ERROR, with no wait state
    * - Write to a read-only register
-     - ERROR
+     - ERROR, with no wait state
    * - ``ID`` or ``STATUS``
      - OKAY, no wait state
    * - Any other register, with the compute domain out of reset
      - OKAY after wait states, while the access crosses to the compute
        domain and back
-   * - Any other register, with the compute domain in reset, or a compute
-       reset that starts while the access waits
-     - ERROR
+   * - Any other register, with the compute domain shown in reset at the
+       ``hclk`` edge that samples the address phase
+     - ERROR, with no wait state
+   * - Any other register, with a compute reset that starts while the access
+       waits
+     - ERROR, after wait states
 
 ERROR takes two cycles, with ``hreadyout`` low and then high, and ``hresp``
-high in both. A write changes nothing when it ends with ERROR. Read data of an
-ERROR is zero. Only one access is in flight, since ``hreadyout`` stays low
-until it ends. At the ``func`` clocks an access to a tile or tile link
+high in both. Where it comes with no wait state, these are the first two
+cycles of the data phase. A write changes nothing when it ends with ERROR.
+Read data of an ERROR is zero. Only one access is in flight, since
+``hreadyout`` stays low until it ends.
+
+An access that crosses waits while its request goes to the compute domain
+and its acknowledge comes back. Right after another access it may also wait
+for that access's request and acknowledge to fall. Its wait states last at
+most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Tile or tile link register
+     - ``MSE_WINDOW``
+   * - Starting with the crossing idle
+     - 6 ``hclk`` and 12 ``clk`` cycles, plus d
+     - 6 ``hclk`` and 7 ``clk`` cycles, plus d
+   * - Right after another access
+     - 7 ``hclk`` and 16 ``clk`` cycles, plus 2d
+     - 7 ``hclk`` and 11 ``clk`` cycles, plus 2d
+
+Here d is the delay of the crossing's request path and its acknowledge path
+together, each of which the constraints bound to one functional ``clk``
+period. The crossing is idle from 1 ``hclk`` cycle and 4 ``clk`` cycles,
+plus d, after the previous access ends. The bounds count one more cycle of
+its clock at each synchronizer that a level passes. At the ``func`` clocks,
+with no synchronizer taking an extra cycle, an access to a tile or tile link
 register takes 8 or 9 wait states and one to ``MSE_WINDOW`` 6 or 7,
-depending on the phase of the two clocks. Each of the two synchronizers on
-the way can take one more cycle of its clock, so allow up to 11.
+depending on the phase of the two clocks. So allow up to 11 for a tile or
+tile link register and up to 9 for ``MSE_WINDOW`` when the crossing is idle,
+and up to 14 and 12 right after another access.
 
 From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
 ``hreadyout`` is high and ``hresp`` low. A transfer in the first cycle after
-``hresetn`` rises is accepted. It may wait while the compute side finishes
-the handshake that the reset abandoned. A write in flight when ``hresetn``
-falls may or may not land, and if it lands it writes its own data. The
+``hresetn`` rises is accepted. The first access to compute state after the
+reset may wait up to 1 ``hclk`` cycle and 7 ``clk`` cycles longer than the
+bound with the crossing idle, while the compute side finishes an access that
+the reset abandoned. At the ``func`` clocks it waits no longer than that
+bound. A write in flight when ``hresetn`` falls may or may not land. If it
+lands, it writes its own data, and every access after the reset sees it. The
 master may change ``hwdata`` and the other inputs with ``hresetn``, because
 the crossing holds the access for two ``hclk`` edges of the reset.
 
 The compute domain is shown as in reset (``STATUS.compute_reset``) from 2 or
 3 ``hclk`` edges after ``rst_n`` falls until 2 or 3 after the reset
 synchronizer releases, which it does at the second ``clk`` edge after
-``rst_n`` rises. ``STATUS.compute_reset`` reads 0 in the first two cycles
-after ``hresetn`` rises, whatever the state of the compute domain. Count the
-cycle that begins at the first ``hclk`` edge after ``rst_n`` rises as the
-first. An access to compute state whose address phase lies in that cycle ends
-with ERROR, in the second to fourth cycle it may end with ERROR or complete,
-and from the fifth cycle on it completes.
+``rst_n`` rises. A read of ``STATUS`` returns the value held before the
+``hclk`` edge that samples its address phase. ``STATUS.compute_reset`` reads
+0 in the first two cycles after ``hresetn`` rises, whatever the state of the
+compute domain.
+
+Count the cycle that begins at the first ``hclk`` edge after ``rst_n`` rises
+as the first. An access to compute state whose address phase lies in that
+cycle ends with ERROR, unless the cycle is one of the first two after
+``hresetn`` rises (see Conflicts). In the second to fourth cycle it may end
+with ERROR or complete, and from the fifth cycle on it completes. This holds
+at any clocks in the relation, because the release reaches the fabric's
+synchronizer within two ``clk`` periods of ``rst_n`` rising and the delay of
+the crossing path, which together are less than two ``hclk`` periods, and
+that synchronizer takes two or three ``hclk`` edges.
 
 Address map
 -----------
@@ -416,7 +461,8 @@ Conflicts
        flight
      - Symbols in the error unit take the old or the new values, which is
        free. With code 1 one symbol can take ``M0`` from before the write and
-       ``M1`` from after it.
+       ``M1`` from after it. New values reach the symbols in symbol order, so
+       once a symbol takes a new value every later symbol does.
    * - ``CONTROL.enable`` cleared in mid-traffic
      - Symbols already accepted complete, with their updates. The first input
        cycle after the write lands is refused.
@@ -436,18 +482,31 @@ Conflicts
      - The value at the read cycle. Which strobe it includes is free.
    * - ``MSE_WINDOW`` write while a window runs
      - Every window restarts from zero with the symbols after the write, and
-       ``MSE_SUM`` and ``MSE_COUNT`` keep the last complete window. A window
-       that would complete in the cycle of the restart is dropped.
+       ``MSE_SUM`` and ``MSE_COUNT`` keep the last complete window. Every
+       tile restarts in the same ``clk`` cycle, and the squared error that
+       arrives in that cycle counts in no window. A window that would
+       complete in the cycle of the restart is dropped.
    * - ``MSE_SUM`` and ``MSE_COUNT`` read while windows complete
      - Each read gives the value of its own cycle, so the two reads can
        belong to different windows. Read ``MSE_COUNT`` before and after
-       ``MSE_SUM``, and again if the two counts differ.
+       ``MSE_SUM``. While the two counts differ, read ``MSE_SUM`` and
+       ``MSE_COUNT`` again and compare the new count with the one before it.
+       This is sure to end only for windows that last longer than the time
+       between two reads of ``MSE_COUNT``. At the ``func`` clocks, with the
+       reads back to back, that time is at most 82 ``clk`` cycles at
+       ``g17`` and 87 at ``g19``, so the procedure ends for windows of 83
+       or more valid symbols (``MSE_WINDOW`` 82 or more), or 88 or more
+       (``MSE_WINDOW`` 87 or more) at ``g19``. Idle bus cycles between the
+       reads add to the time. With a shorter window, read ``MSE_SUM``
+       alone, which always holds one complete window.
    * - AHB access while the previous one is crossing
      - Cannot happen, because the slave holds ``hreadyout`` low
    * - ``rst_n`` while an access waits
      - The access ends with ERROR, or completes with the data read before the
        reset if its reply had already crossed. A write never lands after the
-       reset, so every register reads its reset value.
+       reset, so every register reads its reset value. After ``rst_n``
+       alone too, accesses complete once ``STATUS.compute_reset``, read
+       after ``rst_n`` rises, reads 0.
    * - ``hresetn`` while an access waits
      - The access is abandoned. A write may or may not land, with the data
        given under AHB-Lite slave.
@@ -455,4 +514,6 @@ Conflicts
      - Both domains are cleared and an access in flight is abandoned. From
        the third cycle after ``hresetn`` rises, ``STATUS.compute_reset`` shows
        the compute domain, and once it reads 0, every register reads its reset
-       value and accesses complete.
+       value and accesses complete. An access in the first two cycles after
+       ``hresetn`` rises may end with ERROR or complete, even where it lies
+       in the first cycle after ``rst_n`` rises.

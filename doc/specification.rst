@@ -281,11 +281,10 @@ included. The delay line carries each valid cycle's 48 sample bits from edge
 0 to edge 9, plus the history that the window needs, so that the window
 reaches the gradient stage together with its error.
 
-At the block ports, ``symbol_port`` takes a symbol at the 7th rising edge after
-the one at which ``sample_port`` captures its samples. The samples pass six
-registers in the tile (edges 0 to 5) between the two. So the symbol of the
-samples presented in cycle ``c`` is on ``sym_data`` in cycle ``c + 7``, where
-a cycle is counted from the edge that ends it.
+At the block ports, the symbol of the samples that ``sample_port`` captures at
+a rising edge of ``clk`` is on ``sym_data`` from the 7th rising edge after
+that one, and a receiver takes it at the 8th. Between the two ports the
+samples pass six registers in the tile (edges 0 to 5).
 
 Clocks
 ------
@@ -309,11 +308,14 @@ Clocks
      - 10 ns
      - 75 ps / 8 ps
 
-The clocks are asynchronous. Every signal that crosses between them goes
-through ``sync_2ff``, or is a payload held steady while a synchronized
-request or acknowledge is pending. The exception is ``hresetn``, from whose third
-edge on the request payload is clocked again from the bus (see Resets). Those
-crossings are bounded by ``set_max_delay`` of one compute period with
+The clocks are asynchronous: they need no relation of phase. The register
+crossing needs the ``clk`` period to be short enough against the ``hclk``
+period, as the clock relation in the Covellite-EQ integration notes, Clocks,
+gives. Every signal that crosses between them goes through ``sync_2ff``, or
+is a payload held steady while a synchronized request or acknowledge is
+pending. The exception is ``hresetn``, from whose third edge on the request
+payload is clocked again from the bus (see Resets). Those crossings are
+bounded by ``set_max_delay`` of one compute period with
 ``-ignore_clock_latency``.
 
 Clock gates are instances of ``clock_gate``, a wrapper of the kit's
@@ -446,15 +448,18 @@ with the code of slot 0. ``hresetn`` is released by
 the fabric on an ``hclk`` edge, and is used directly as the synchronous reset
 of the fabric domain. Each domain sees the other's reset through ``sync_2ff``.
 
-The minimum lengths let each side of the crossing see the other's reset and
-drop its request or acknowledge before the reset ends. A crossing in flight
-when either reset starts is abandoned on both sides. A write in flight when
-``hresetn`` starts may or may not take effect, and if it does it writes its
-own data. The compute side can take a request raised before the reset until
-it sees ``fabric_reset_n`` fall, up to three ``clk`` cycles later, so the
-request payload holds for the first two ``hclk`` edges of the reset and is
-clocked at every edge from the third on, which clears it in a reset of the
-minimum length. A write in flight when
+With the clocks in the relation that the crossing needs (Covellite-EQ
+integration notes, Clocks), the minimum lengths let each side of the
+crossing see the other's reset and drop its request or acknowledge before
+the reset ends. A crossing in flight when either reset starts is abandoned
+on both sides. A write in flight when ``hresetn`` starts may or may not take
+effect, and if it does it writes its own data. The compute side can take a
+request raised before the reset until it sees ``fabric_reset_n`` fall: its
+last take comes at most two ``clk`` periods and the crossing path's delay
+after the first ``hclk`` edge of the reset, which the clock relation puts
+before the third. So the request payload holds for the first two ``hclk``
+edges of the reset and is clocked at every edge from the third on, which
+clears it in a reset of the minimum length. A write in flight when
 ``rst_n`` starts never lands after the reset, so every compute-domain
 register reads its reset value once the reset ends. An access that was waiting ends
 with ERROR, unless its reply had already crossed, in which case it completes

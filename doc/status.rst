@@ -208,6 +208,22 @@ Every build
   run-to-run spread of about 15%. Shortening the runs would drop compared
   reads or the stimulus that catches mutants (runs: Release 1.0.1, Bench
   time).
+* The register crossing needs the ``clk`` period to be at least 0.471 ns
+  shorter than the ``hclk`` period (integration notes, Clocks). The
+  functional clocks of both grades meet it. The shift mode's clocks, both
+  at 10 ns, do not, so at those clocks ``hresetn`` must not come while an
+  access waits. Nothing in the block checks the relation, and the bench
+  runs the block at the functional clocks of each grade only.
+* The consistent read of ``MSE_SUM`` and ``MSE_COUNT`` (interface,
+  Conflicts) is sure to end only for windows of 83 or more symbols at
+  ``g17`` and 88 or more at ``g19``. For shorter windows software reads
+  ``MSE_SUM`` alone.
+* The wait-state bounds, the spacing of the ``MSE_COUNT`` reads and the
+  rules after each reset at clocks other than the functional pair rest on
+  a reading of the RTL and on the model in ``doc/crossing_timing.py``
+  (runs: Register crossing). No simulation ran at those clocks, and the
+  extra synchronizer cycles and path delays that the bounds count do not
+  occur in a zero-delay simulation.
 * The tile's equivalence check rests 1,016 of 11,660 compare points on
   20,000 random cycles, not on a proof.
 * Mutants survive the sign-off's mutant runs at each level (runs: Release

@@ -22,7 +22,7 @@ reason = "four-phase handshake of a register access, each level through sync_2ff
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_crossing.payload"]
-reason = "access command, held in the fabric domain while its request is pending and taken on the synchronized request"
+reason = "access command, held in the fabric domain while its request is pending and taken on the synchronized request; the exception is hresetn, from whose third hclk edge on the payload is loaded again, which is safe because the clk period is at least 0.471 ns shorter than the hclk period (the clock relation of Covellite-EQ integration notes, Clocks), so that the compute side's last take of a request raised before the reset comes before that edge"
 
 [[crossing]]
 scheme = "qualified"
