@@ -66,7 +66,8 @@ both items stand in ``signoff/pending`` as faults of the command (runs:
 ECO 1). The release runs of run 25 gave SIGNOFF FAIL at both levels,
 because the release bars take no open item (runs: Release 1.3). The check
 was run again alone (``--only equiv``) on the ECO build's layout beside run
-26, with the same sign-off version, 1.6d, and left the same 112 registers
+26, and once more in run 30 on the ECO build rebuilt from ``2b6ad6a``, both
+with the sign-off version 1.6d, and each left the same 112 registers
 undecided.
 
 .. list-table::

@@ -161,6 +161,19 @@ The item stays open in ``signoff/pending`` as a fault of the sign-off
 command, with ``eco-equiv`` among the project's checks in its place, and the
 block's ``levels`` item, which follows it, stays open with it.
 
+Run 30 tried the item again: ``make ECO=eco1`` and ``make ECO=eco1
+synth-eq_tile`` on a replaced machine from ``2b6ad6a``, then ``signoff run
+signoff/eq_tile_eco1.toml --only equiv -j 8`` in a folder of its own, with
+the sign-off version 1.6d:
+
+.. code-block:: text
+
+   error registers: 112 of 3866 registers' next states are undecided:
+   u_taps.g_filter[0].product[10], u_taps.g_filter[0].product[14], ...
+   SIGNOFF PARTIAL eq_tile_eco1 (not signed off): 0 passed; open: equiv
+
+The same 112 registers, so both items stay open.
+
 Not checked
 -----------
 

@@ -594,3 +594,14 @@ placement. Area is the placed standard-cell area without taps and fill.
      - 0
      - 4,717
      - Release 1.4
+   * - 30
+     - ``eq_tile_eco1``
+     - ``2b6ad6a``
+     - ECO build rebuilt on a replaced machine; ``--only equiv`` again, sign-off 1.6d: the same 112 registers undecided, SIGNOFF PARTIAL with ``equiv`` open
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ECO 1
