@@ -616,7 +616,8 @@ Resets
 
 Each reset can be applied alone, and each clears one clock domain. Both
 clocks must run during either reset, because each side of the crossing must
-see the other's reset before it ends.
+see the other's reset before it ends, which the minimum lengths below allow
+with the clocks in the relation given under Clocks.
 
 .. list-table::
    :header-rows: 1
