@@ -200,7 +200,9 @@ with no synchronizer taking an extra cycle, an access to a tile or tile link
 register takes 8 or 9 wait states and one to ``MSE_WINDOW`` 6 or 7,
 depending on the phase of the two clocks. So allow up to 11 for a tile or
 tile link register and up to 9 for ``MSE_WINDOW`` when the crossing is idle,
-and up to 14 and 12 right after another access.
+and up to 14 and 12 right after another access. These figures come from the
+crossing's cycle counts and its model, ``doc/crossing_timing.py`` (runs:
+Register crossing).
 
 From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
 ``hreadyout`` is high and ``hresp`` low. A transfer in the first cycle after
@@ -498,7 +500,8 @@ Conflicts
        or more valid symbols (``MSE_WINDOW`` 82 or more), or 88 or more
        (``MSE_WINDOW`` 87 or more) at ``g19``. Idle bus cycles between the
        reads add to the time. With a shorter window, read ``MSE_SUM``
-       alone, which always holds one complete window.
+       alone, which always holds one complete window. The times come from
+       ``doc/crossing_timing.py`` (runs: Register crossing).
    * - AHB access while the previous one is crossing
      - Cannot happen, because the slave holds ``hreadyout`` low
    * - ``rst_n`` while an access waits
