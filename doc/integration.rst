@@ -519,8 +519,9 @@ Shift mode runs both clocks at 10 ns, which breaks the relation. At those
 clocks ``rst_n`` may be applied at any time and accesses complete, but
 ``hresetn`` must not be applied while an access waits (``hreadyout`` low).
 
-Either clock may stop, between whole cycles, while neither reset is applied.
-An access in flight then waits until both run again.
+Either clock may stop, between whole cycles, while neither reset is applied,
+except ``clk`` before its third rising edge after ``rst_n`` rises. An access
+in flight then waits until both run again.
 
 .. list-table::
    :header-rows: 1

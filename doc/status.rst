@@ -213,8 +213,10 @@ Every build
   shorter than the ``hclk`` period (integration notes, Clocks). The
   functional clocks of both grades meet it. The shift mode's clocks, both
   at 10 ns, do not, so at those clocks ``hresetn`` must not come while an
-  access waits. Nothing in the block checks the relation, and the bench
-  runs the block at the functional clocks of each grade only.
+  access waits. ``clk`` must also not stop before its third rising edge
+  after ``rst_n`` rises (integration notes, Clocks). Nothing in the block
+  checks the relation or that limit, and the bench runs the block at the
+  functional clocks of each grade only, with both clocks running.
 * The consistent read of ``MSE_SUM`` and ``MSE_COUNT`` (interface,
   Conflicts) is sure to end only for windows of 83 or more symbols at
   ``g17`` and 88 or more at ``g19``. For shorter windows software reads
